@@ -60,15 +60,15 @@ three clocks run at 100 MHz.
 The port budgets below are given against the mean clock arrival at the
 block's registers of the same domain.
 
-==========================  ========  ===============  ================
-Ports                       Clock     Input delay      Output delay
-==========================  ========  ===============  ================
-``rx_data``, ``rx_burst``   clk_rx    0 to 580 ps      .
-``eq_data``                 clk_rx    .                0 to 515 ps
-``tap_coef``, ``tap_strobe``  clk_rx  .                0 to 640 ps
-``reg_*``                   clk_reg   0 to 5.0 ns      0 to 4.5 ns
-``scan_in``, ``scan_out``   shift     0 to 3.0 ns      0 to 3.0 ns
-==========================  ========  ===============  ================
+==================================  ========  ===============  ================
+Ports                               Clock     Input delay      Output delay
+==================================  ========  ===============  ================
+``rx_data``, ``rx_burst``           clk_rx    0 to 580 ps      .
+``eq_data``                         clk_rx    .                0 to 515 ps
+``tap_coef``, ``tap_strobe``        clk_rx    .                0 to 640 ps
+``reg_*``                           clk_reg   0 to 5.0 ns      0 to 4.5 ns
+``scan_in``, ``scan_out``           shift     0 to 3.0 ns      0 to 3.0 ns
+==================================  ========  ===============  ================
 
 2. Sample Path
 ==============
@@ -126,13 +126,13 @@ The taps apply to 18 signed terms formed from the nine window samples x0 to
 x8, with x4 at the centre. The equalizer must form its terms in exactly this
 way, because the tap scale depends on it.
 
-=======  =================  ======================================================
-Taps     Term               Definition
-=======  =================  ======================================================
-0 to 8   x0 to x8           the samples themselves
-9 to 13  squares            q(x2, x2), q(x3, x3), q(x4, x4), q(x5, x5), q(x6, x6)
-14 to 17 adjacent products  q(x2, x3), q(x3, x4), q(x4, x5), q(x5, x6)
-=======  =================  ======================================================
+=========  =================  ======================================================
+Taps       Term               Definition
+=========  =================  ======================================================
+0 to 8     x0 to x8           the samples themselves
+9 to 13    squares            q(x2, x2), q(x3, x3), q(x4, x4), q(x5, x5), q(x6, x6)
+14 to 17   adjacent products  q(x2, x3), q(x3, x4), q(x4, x5), q(x5, x6)
+=========  =================  ======================================================
 
 q(a, b) is floor(a x b / 8), saturated to the range -128 to +127. Only
 (-32) x (-32) saturates.
