@@ -161,8 +161,9 @@ A solve that stops on a small pivot sends no strobe and sets
 -----------------
 
 The history is written with a fixed latency. Window n is written into the
-history at the clk_rx edge that follows by CAPTURE_LATENCY edges the edge
-that samples word STRIDE x n + 1 on ``rx_data``. The training budget runs from
+history at the third clk_rx edge after the edge that samples word
+STRIDE x n + 1 on ``rx_data``, which is the edge that samples the burst word
+plus STRIDE x n + 4 cycles. The training budget runs from
 the edge that writes window 255 to the rising edge of clk_rx that samples the
 ``tap_strobe`` pulse at the port, and is at most 2,688 clk_sol cycles (2.99 us)
 for a burst whose history is free and while the solver is idle.
