@@ -295,12 +295,24 @@ Reset          Effect
 5.2 Minimum reset length
 ------------------------
 
-Each reset must be held low for at least 16 clk_reg periods (160 ns), with all
-three clocks running. The length covers the slowest round trip that a reset
-must clear: a level that the reset domain drops reaches its far side through
-two register stages and the far side's reply returns through two more, with
-the reset chain's own two stages on entry. With clk_reg as the slow side,
-that is at most 8 clk_reg periods, and the rule doubles it.
+Each reset must be held low for at least 50 ns, with all three clocks
+running. The length covers the slowest round trip that a reset must clear. A
+level that the reset domain drops reaches the far side after at most two of
+the far side's register stages plus one of its periods, and the far side's
+reply returns before the reset domain leaves reset if the reset also spans
+one more far-side period and two of its own. With T_far the period of the
+slowest far side and T_own the domain's own period, the minimum is
+4 T_far + 2 T_own. The values are listed below.
+
+=============  ==========  ==========  ===========
+Reset          T_far       T_own       Minimum
+=============  ==========  ==========  ===========
+``rst_rx_n``   10.0 ns     1.286 ns    42.6 ns
+``rst_sol_n``  10.0 ns     1.111 ns    42.2 ns
+``rst_reg_n``  1.286 ns    10.0 ns     25.1 ns
+=============  ==========  ==========  ===========
+
+The single rule of 50 ns covers all three.
 
 After a reset ends, the first access is accepted as follows. A register
 request is served as soon as the clk_reg domain has left reset. A burst strobe

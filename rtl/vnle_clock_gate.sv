@@ -1,0 +1,19 @@
+// ======================================================================
+// vnle_clock_gate.sv  Integrated clock gate cell wrapper
+// ======================================================================
+
+module vnle_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
