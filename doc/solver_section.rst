@@ -53,6 +53,13 @@ Port              Width  Dir   Function
 ``bank_wdata``    368    out   46 bits per bank
 ================  =====  ====  ============================================================
 
+Every bank port is driven straight from a flip-flop, because the bank
+read clock is scheduled 100 ps early and the macro pins need 50 ps of
+setup. The four lanes always use four consecutive banks, so banks b and
+b+4 are never used in one cycle by the same port. They therefore share
+one address register and one write data register, and only the enables
+are kept per bank.
+
 The tap register fills during back substitution, one tap per step, and
 is complete in the cycle of ``done``. The clock gate in front of the
 solver must stay open while ``busy`` is high, so that ``done`` falls.
@@ -76,7 +83,7 @@ Reciprocal mantissa rm    Q2.22           1/sqrt(m), m = d 4^-e in [1, 4)
 Reciprocal r              U(-2).25        23 bits unsigned, r = rm 2^-e
 Neighbour factor c        Q10.14          c(j) = L(j,j-1) r(j)
 w operand                 Q7.17           aligned product bits 28:5
-y register                Q18.11          aligned word bits 39:11
+y and w register          Q13.11          aligned word bits 34:11
 Product                   Q24.22          48-bit product shifted right, low 46 bits
 Accumulator               Q24.22          46 bits, single-cycle subtract
 Tap                       Q2.10           12 bits
@@ -96,7 +103,10 @@ Tap value                   r x y         14
 ==========================  ============  =====
 
 The loaded pivot is below 2^23 and every partial sum of a row below
-2^23 in magnitude, so the accumulator cannot overflow. L is below
+2^23 in magnitude, so the accumulator cannot overflow. The y register
+has the width of a multiplier operand, because y(j) enters the X
+operation as its b operand. A tap therefore saturates correctly for any
+w below 2^12 in magnitude, and a larger w wraps. L is below
 2^11.5 in magnitude. The shift by e+1 keeps the scaled s operand below
 2^11.5 as well.
 
@@ -127,7 +137,7 @@ Stage  Work
 1      interpolation r0
 2, 3   t1
 4, 5   t3
-6, 7   r1, rm, r, e (ready flag raised in stage 6)
+6, 7   r1, rm, r, e (ready flag raised in stage 5)
 8, 9   c
 =====  ============================================================
 
@@ -140,10 +150,11 @@ The pivot test compares d with the loading shifted left by 21
 Every operation is issued to the four lanes at once. Lane m works on
 entry (i0+m, k) of a column, or on entry (j, i0+m) of a row in back
 substitution. Entry (i, k) is in bank (i + k) mod 8, so the four lanes
-always read four different banks. A lane has an operand register pair,
-a multiplier in two stages (two half products, then their sum and the
-shift), a product register, an accumulator, a write data register and
-its y registers. Lane m holds y(j) for j mod 4 = m.
+always read four different banks. A lane has an a operand register, a
+multiplier in two stages (two half products, then their sum and the
+shift), a product register, an accumulator and its y registers. The b
+operand register is common to the four lanes. Lane m holds y(j) for
+j mod 4 = m.
 
 The operations are listed in the following table.
 
@@ -166,22 +177,29 @@ substitution.
 5. Pipeline Timing
 ------------------
 
-An operation issued in cycle t drives the bank reads in t. The lane
-stage latencies are given in the following table.
+An operation is issued in cycle t-1 and loads the bank read enables and
+addresses at the end of that cycle, so the banks read it in cycle t.
+The lane stage latencies are given in the following table.
 
-=====  =================================================
+=====  ==================================================
 Cycle  Stage
-=====  =================================================
-t      bank read enable and address
+=====  ==================================================
+t-1    issue, scoreboard, bank read enable and address registers
+t      bank read
 t+1    read data, operand registers loaded at the end
 t+2    multiplier stage 1 (half products)
 t+3    multiplier stage 2, product register
-t+4    accumulator, y registers, write data register
+t+4    accumulator, y registers, bank write registers
 t+5    bank write
-=====  =================================================
+=====  ==================================================
 
-A read of a row group waits while an operation issued in the last five
-cycles still has to write an overlapping row group of the same column.
+The read data is first selected between banks b and b+4 of each pair
+and then rotated to the lanes by the row and column of the operation.
+The write data is rotated the other way into the pair registers.
+
+A read of a row group waits while an operation that reads the banks in
+the four cycles before it, or in the cycle of its own issue, still has
+to write an overlapping row group of the same column.
 This scoreboard is the only stall. It holds the schedule to the rule
 that no entry is read before its final value is written and that no
 address is read and written in one cycle.
@@ -207,7 +225,8 @@ Step 0 is one INIT of the first diagonal group and the look-ahead INIT
 of column 1. Step 18 scales row 18 of column 17. The loop from one
 reciprocal to the next is 15 cycles: the first scaling group, FIN three
 cycles later, its accumulator four cycles after that, the reciprocal
-stage 0 one cycle later, and the next scaling group in stage 7.
+stage 0 one cycle later, and the next scaling group, which is issued in
+stage 6 and reads the banks in stage 7.
 
 Back substitution runs one X operation per step j = 17 down to 0. X
 reads y(j), forms tap j from w(j) = r(j) y(j) in lane j mod 4 and
@@ -215,8 +234,8 @@ subtracts c(j) y(j) from y(j-1) in lane (j-1) mod 4, so the chain from
 one step to the next is a single product. The updates of rows i < j-1
 by w(j) follow from three cycles after X, with w(j) taken from the
 product register and held. The step period is the larger of 4 and one
-more than the number of update groups. ``done`` follows six cycles after
-the X of step 0.
+more than the number of update groups. ``done`` follows seven cycles
+after the X of step 0.
 
 The cycle counts of the model are given in the following table. They do
 not depend on the data, except that a singular solve ends one cycle
@@ -228,11 +247,11 @@ Part                     Cycles  Issue slots
 Steps 0 to 3             70      60
 Steps 4 to 14            341     337
 Steps 15 to 18           57      40
-Back substitution        82      58
-Total, start to done     550     495
+Back substitution        83      58
+Total, start to done     551     495
 =======================  ======  ===========
 
-The solve takes 550 clk_sol cycles against the 600 of the training
+The solve takes 551 clk_sol cycles against the 600 of the training
 budget (Architecture Plan, section 7). The solve makes 1,538 bank reads
 and 324 bank writes, with at most one read and one write per bank in
 any cycle. ``python3 model/solver.py --schedule`` prints the schedule

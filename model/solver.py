@@ -16,7 +16,7 @@ LANES = 4
 W = 24                      # MAC operand width
 FL = W - 13                 # fraction bits of an L operand, Q13.11
 WORD = 46                   # bank word, Q24.22
-YW = 18 + FL                # y register, Q18.11
+YW = W                      # y and w register, Q13.11
 
 OFF_L = 35 - W              # operand field of an L word
 OFF_INIT = 46 - W           # operand field of a raw entry
@@ -391,9 +391,12 @@ class Sequencer:
 # ----------------------------------------------------------------------
 # Cycle model
 # ----------------------------------------------------------------------
-# An op issued in cycle t reads the banks in t, latches operands at the
-# end of t+1, leaves multiplier stage 1 at t+2, the product register at
-# t+3, updates the accumulators at t+4 and writes the banks in t+5.
+# An op issued in cycle t-1 loads the bank enable and address registers,
+# so the banks see them straight from flip-flops. It reads the banks in
+# t, latches operands at the end of t+1, leaves multiplier stage 1 at
+# t+2, the product register at t+3, updates the accumulators at t+4 and
+# writes the banks in t+5. A trace line shows the op issued in its cycle
+# and the banks read by the op issued one cycle before.
 # The reciprocal square root starts the cycle after a pivot reaches the
 # accumulator: normalize and table (stage 0), interpolation (1), three
 # two-stage products (2..7), then c = h r (8, 9).
@@ -449,7 +452,8 @@ def solve(entries, loading, max_cycles=2000):
     c_file = [0] * N
     w_hold = 0
     h_reg = 0
-    pipe = [None] * 5            # ops issued 1..5 cycles ago
+    fetch = None                 # op issued last cycle, reading the banks now
+    pipe = [None] * 5            # ops that read the banks 1..5 cycles ago
     rdata = [None] * LANES
     last_write = {}
     seq = Sequencer()
@@ -467,17 +471,17 @@ def solve(entries, loading, max_cycles=2000):
     while cycle < max_cycles:
         # ---- issue --------------------------------------------------
         op = seq.candidate(r_ready)
-        stalled = scoreboard_stall(op, pipe)
+        stalled = scoreboard_stall(op, [fetch] + pipe[:4])
         issued = op is not None and not stalled
         phase_count[PHASE_NAMES[seq.phase]] = phase_count.get(PHASE_NAMES[seq.phase], 0) + 1
         new_rdata = [None] * LANES
         read_banks = []
         write_banks = []
-        if issued and op.reads():
+        if fetch is not None and fetch.reads():
             for m in range(LANES):
-                if not op.lanes[m]:
+                if not fetch.lanes[m]:
                     continue
-                i, k = op.entry(m)
+                i, k = fetch.entry(m)
                 b, address = location(i, k)
                 assert b not in read_banks, 'cycle %d: two reads of bank %d' % (cycle, b)
                 read_banks.append(b)
@@ -486,10 +490,10 @@ def solve(entries, loading, max_cycles=2000):
                     'cycle %d: entry (%d,%d) read before its write' % (cycle, i, k)
                 new_rdata[m] = bank[b][address]
                 reads += 1
-        if issued:
+        if fetch is not None:
             for m in range(LANES):
-                if op.writes(m):
-                    last_write[location(*op.target(m))] = cycle + 5
+                if fetch.writes(m):
+                    last_write[location(*fetch.target(m))] = cycle + 5
         if issued and op.kind == 'SCALE' and op.first:
             r_ready = False
         phase_name = PHASE_NAMES[seq.phase]
@@ -588,7 +592,7 @@ def solve(entries, loading, max_cycles=2000):
             if stage == 0:
                 pivots.append(sext(rs['d'], WORD))
                 abort = sext(rs['d'], WORD) < threshold
-            if stage == 6:
+            if stage == 5:
                 r_ready = True
             if stage == 7:
                 rs_out = rsqrt(rs['d'])
@@ -605,12 +609,13 @@ def solve(entries, loading, max_cycles=2000):
         # ---- end of solve ---------------------------------------------
         lanes = new
         rdata = new_rdata
-        pipe = [op if issued else None] + pipe[:4]
+        pipe = [fetch] + pipe[:4]
+        fetch = op if issued else None
         if abort:
             singular = True
             done_cycle = cycle + 1
             break
-        if seq.phase == FINISH and seq.tail == 5:
+        if seq.phase == FINISH and seq.tail == 6:
             taps = [tap(lanes[j % 4].y[j // 4]) for j in range(N)]
             done_cycle = cycle + 1
             break

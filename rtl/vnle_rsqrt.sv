@@ -33,7 +33,7 @@ module vnle_rsqrt #(
     end
   end
 
-  assign ready_soon = valid[6];
+  assign ready_soon = valid[5];
   assign r_done     = valid[8];
   assign c_done     = valid[10];
 

@@ -234,37 +234,38 @@ module vnle_solver (
   assign c_reads = c_kind == K_INIT || c_kind == K_DOT || c_kind == K_SCALE || c_kind == K_UPD;
 
   // ----------------------------------------------------------------------
-  // Op pipeline, stage n holds the op issued n cycles ago
+  // Op pipeline, stage n holds the op that read the banks n cycles ago
   // ----------------------------------------------------------------------
-  logic       p_valid        [1:5];
-  logic [2:0] p_kind         [1:5];
-  logic [4:0] p_row          [1:5];
-  logic [4:0] p_col          [1:5];
-  logic [4:0] p_wcol         [1:5];
-  logic [4:0] p_k            [1:5];
-  logic [4:0] p_j            [1:5];
-  logic [3:0] p_lanes        [1:5];
-  logic       p_write        [1:5];
-  logic       p_diag         [1:5];
-  logic       p_pivot        [1:5];
-  logic       p_first        [1:5];
-  logic       p_pivot_row    [1:5];
-  logic       p_capture      [1:5];
-  logic [1:0] p_capture_lane [1:5];
+  logic       p_valid        [0:4];
+  logic [2:0] p_kind         [0:4];
+  logic [4:0] p_row          [0:4];
+  logic [4:0] p_col          [0:4];
+  logic [4:0] p_wcol         [0:4];
+  logic [4:0] p_k            [0:4];
+  logic [4:0] p_j            [0:4];
+  logic [3:0] p_lanes        [0:4];
+  logic       p_write        [0:4];
+  logic       p_diag         [0:4];
+  logic       p_pivot        [0:4];
+  logic       p_first        [0:4];
+  logic       p_pivot_row    [0:4];
+  logic       p_capture      [0:4];
+  logic [1:0] p_capture_lane [0:4];
 
   // ----------------------------------------------------------------------
   // Scoreboard
   // ----------------------------------------------------------------------
   // A read waits while an op of the last five cycles still has to write
   // an overlapping row group of the same column, because its write lands
-  // five cycles after issue.
+  // five cycles after its read.
   logic       stall;
   logic       issue;
-  logic [4:0] row_distance [1:5];
+  logic       abort;
+  logic [4:0] row_distance [0:4];
 
   always_comb begin
     stall = 1'b0;
-    for (int n = 1; n <= 5; n++) begin
+    for (int n = 0; n <= 4; n++) begin
       row_distance[n] = (p_row[n] >= c_row) ? p_row[n] - c_row : c_row - p_row[n];
       if (c_valid && c_reads && !c_transpose && p_valid[n] && p_write[n]
           && p_wcol[n] == c_col && row_distance[n] < 5'd4) begin
@@ -294,14 +295,36 @@ module vnle_solver (
     end
   end
 
+  // Banks b and b+4 share one address register, because the four lanes
+  // always read four consecutive banks and so never both of a pair.
+  logic [7:0] read_next;
+  logic [4:0] read_addr [4];
+
   always_comb begin
-    bank_ren   = '0;
-    bank_raddr = '0;
+    read_next = '0;
     for (int m = 0; m < 4; m++) begin
       if (lane_read[m]) begin
-        bank_ren[lane_bank[m]]          = 1'b1;
-        bank_raddr[lane_bank[m]*5 +: 5] = lane_addr[m];
+        read_next[lane_bank[m]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start) begin
+      bank_ren <= '0;
+    end else begin
+      bank_ren <= read_next;
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (lane_read[m]) begin
+        read_addr[lane_bank[m][1:0]] <= lane_addr[m];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_raddr[b*5 +: 5] = read_addr[b % 4];
     end
   end
 
@@ -314,12 +337,14 @@ module vnle_solver (
     end
   end
 
+  logic [2:0] read_rotation;
   logic [2:0] rotation;
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rotation <= 3'(c_row + c_col);
+      read_rotation <= 3'(c_row + c_col);
     end
+    rotation <= read_rotation;
   end
 
   // ----------------------------------------------------------------------
@@ -336,7 +361,6 @@ module vnle_solver (
   logic [W-2:0]  rsqrt_r;
   logic [W-1:0]  rsqrt_c;
   logic [W-1:0]  pivot_neighbour;
-  logic          abort;
   logic [45:0]   acc [4];
 
   assign abort = rsqrt_start && ($signed(acc[0]) < $signed({3'd0, loading, 21'd0}));
@@ -369,20 +393,30 @@ module vnle_solver (
   logic [W-1:0]  a_next      [4];
   logic [W-1:0]  b_next;
   logic [W-1:0]  y_bus;
-  logic [5*29-1:0] y_all     [4];
-  logic [28:0]   y_value     [18];
+  logic [5*24-1:0] y_all     [4];
+  logic [23:0]   y_value     [18];
 
   always_comb begin
     for (int n = 0; n < 18; n++) begin
-      y_value[n] = y_all[n % 4][(n / 4) * 29 +: 29];
+      y_value[n] = y_all[n % 4][(n / 4) * 24 +: 24];
     end
   end
 
   assign y_bus = y_value[p_j[1]][W-1:0];
 
+  // read data, pair select then rotation
+  logic [45:0] pair_data [4];
+  logic [1:0]  pair_lane [4];
+  logic [2:0]  pair_bank [4];
+
   always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      pair_lane[q] = 2'(q) - rotation[1:0];
+      pair_bank[q] = rotation + {1'b0, pair_lane[q]};
+      pair_data[q] = pair_bank[q][2] ? bank_rdata[(q+4)*46 +: 46] : bank_rdata[q*46 +: 46];
+    end
     for (int m = 0; m < 4; m++) begin
-      lane_data[m] = bank_rdata[3'(rotation + 3'(m)) * 46 +: 46];
+      lane_data[m] = pair_data[2'(rotation[1:0] + 2'(m))];
     end
   end
 
@@ -444,11 +478,11 @@ module vnle_solver (
   logic        y_capture   [4];
   logic [2:0]  y_index     [4];
   logic        w_en        [4];
-  logic [28:0] capture_bus;
+  logic [23:0] capture_bus;
   logic [4:0]  x_previous;
 
   assign x_previous  = p_j[4] - 5'd1;
-  assign capture_bus = product[p_capture_lane[4]][39:11];
+  assign capture_bus = product[p_capture_lane[4]][34:11];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -490,10 +524,16 @@ module vnle_solver (
   // ----------------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------------
-  logic        lane_wen   [4];
   logic [45:0] lane_wdata [4];
   logic [2:0]  lane_wbank [4];
   logic [4:0]  lane_waddr [4];
+  logic [W-1:0] b_operand;
+
+  always_ff @(posedge clk) begin
+    if (p_valid[1]) begin
+      b_operand <= b_next;
+    end
+  end
 
   for (genvar m = 0; m < 4; m++) begin : g_lane
     vnle_solver_mac #(.W(W), .Y_COUNT(m < 2 ? 5 : 4)) u_mac (
@@ -501,47 +541,63 @@ module vnle_solver (
       .rst_n     (rst_n),
       .load      (p_valid[1]),
       .a_in      (a_next[m]),
-      .b_in      (b_next),
+      .b         (b_operand),
       .align     (align[m]),
       .acc_op    (acc_op[m]),
       .y_en      (y_en[m]),
       .y_capture (y_capture[m]),
       .y_index   (y_index[m]),
       .capture   (capture_bus),
-      .w_en      (w_en[m]),
       .w_product (p_kind[4] == K_SCALE),
       .product   (product[m]),
       .acc       (acc[m]),
-      .wen       (lane_wen[m]),
-      .wdata     (lane_wdata[m]),
-      .y_all     (y_all[m][(m < 2 ? 5 : 4)*29-1:0])
+      .write_data (lane_wdata[m]),
+      .y_all     (y_all[m][(m < 2 ? 5 : 4)*24-1:0])
     );
 
     if (m >= 2) begin : g_short
-      assign y_all[m][5*29-1:4*29] = '0;
+      assign y_all[m][5*24-1:4*24] = '0;
     end
 
-    always_ff @(posedge clk) begin
-      if (w_en[m]) begin
-        lane_wbank[m] <= 3'(p_row[4] + 5'(m) + p_wcol[4]);
-        lane_waddr[m] <= column_base(p_wcol[4]) + ((p_row[4] + 5'(m) - p_wcol[4]) >> 3);
-      end
-    end
+    assign lane_wbank[m] = 3'(p_row[4] + 5'(m) + p_wcol[4]);
+    assign lane_waddr[m] = column_base(p_wcol[4]) + ((p_row[4] + 5'(m) - p_wcol[4]) >> 3);
   end
 
   // ----------------------------------------------------------------------
   // Bank writes
   // ----------------------------------------------------------------------
+  // Banks b and b+4 share one address and data register, as for reads.
+  logic [7:0]  write_next;
+  logic [4:0]  write_addr [4];
+  logic [45:0] write_word [4];
+
   always_comb begin
-    bank_wen   = '0;
-    bank_waddr = '0;
-    bank_wdata = '0;
+    write_next = '0;
     for (int m = 0; m < 4; m++) begin
-      if (lane_wen[m]) begin
-        bank_wen[lane_wbank[m]]           = 1'b1;
-        bank_waddr[lane_wbank[m]*5 +: 5]  = lane_waddr[m];
-        bank_wdata[lane_wbank[m]*46 +: 46] = lane_wdata[m];
+      if (w_en[m]) begin
+        write_next[lane_wbank[m]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_wen <= '0;
+    end else begin
+      bank_wen <= write_next;
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (w_en[m]) begin
+        write_addr[lane_wbank[m][1:0]] <= lane_waddr[m];
+        write_word[lane_wbank[m][1:0]] <= lane_wdata[m];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_waddr[b*5 +: 5]   = write_addr[b % 4];
+      bank_wdata[b*46 +: 46] = write_word[b % 4];
     end
   end
 
@@ -549,21 +605,21 @@ module vnle_solver (
   // Pipeline registers
   // ----------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    p_kind[1]         <= c_kind;
-    p_row[1]          <= c_row;
-    p_col[1]          <= c_col;
-    p_wcol[1]         <= c_wcol;
-    p_k[1]            <= c_k;
-    p_j[1]            <= c_j;
-    p_lanes[1]        <= c_lanes;
-    p_write[1]        <= c_write;
-    p_diag[1]         <= c_diag;
-    p_pivot[1]        <= c_pivot;
-    p_first[1]        <= c_first;
-    p_pivot_row[1]    <= c_pivot_row;
-    p_capture[1]      <= c_capture;
-    p_capture_lane[1] <= c_capture_lane;
-    for (int n = 2; n <= 5; n++) begin
+    p_kind[0]         <= c_kind;
+    p_row[0]          <= c_row;
+    p_col[0]          <= c_col;
+    p_wcol[0]         <= c_wcol;
+    p_k[0]            <= c_k;
+    p_j[0]            <= c_j;
+    p_lanes[0]        <= c_lanes;
+    p_write[0]        <= c_write;
+    p_diag[0]         <= c_diag;
+    p_pivot[0]        <= c_pivot;
+    p_first[0]        <= c_first;
+    p_pivot_row[0]    <= c_pivot_row;
+    p_capture[0]      <= c_capture;
+    p_capture_lane[0] <= c_capture_lane;
+    for (int n = 1; n <= 4; n++) begin
       p_kind[n]         <= p_kind[n-1];
       p_row[n]          <= p_row[n-1];
       p_col[n]          <= p_col[n-1];
@@ -583,13 +639,13 @@ module vnle_solver (
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
-      for (int n = 1; n <= 5; n++) begin
+      for (int n = 0; n <= 4; n++) begin
         p_valid[n] <= 1'b0;
       end
       rsqrt_start <= 1'b0;
     end else begin
-      p_valid[1] <= issue;
-      for (int n = 2; n <= 5; n++) begin
+      p_valid[0] <= issue;
+      for (int n = 1; n <= 4; n++) begin
         p_valid[n] <= p_valid[n-1];
       end
       rsqrt_start <= p_valid[4] && p_pivot[4];
@@ -733,7 +789,7 @@ module vnle_solver (
 
         FINISH: begin
           tail <= tail + 3'd1;
-          if (tail == 3'd4) begin
+          if (tail == 3'd5) begin
             phase <= IDLE;
           end
         end
@@ -750,17 +806,17 @@ module vnle_solver (
   // Each tap is rounded as its w leaves the product register of the X op,
   // so one rounder serves all 18 taps. The tap register therefore fills
   // during back substitution and is complete from the done pulse on.
-  logic [28:0] w_value;
-  logic [29:0] half_up;
+  logic [23:0] w_value;
+  logic [24:0] half_up;
   logic [11:0] rounded;
 
-  assign w_value = product[p_j[4][1:0]][39:11];
-  assign half_up = 30'($signed(w_value) + 30'sd1) >>> 1;
+  assign w_value = product[p_j[4][1:0]][34:11];
+  assign half_up = 25'($signed(w_value) + 25'sd1) >>> 1;
 
   always_comb begin
-    if ($signed(half_up) > 30'sd2047) begin
+    if ($signed(half_up) > 25'sd2047) begin
       rounded = 12'h7ff;
-    end else if ($signed(half_up) < -30'sd2048) begin
+    end else if ($signed(half_up) < -25'sd2048) begin
       rounded = 12'h800;
     end else begin
       rounded = half_up[11:0];
@@ -782,7 +838,7 @@ module vnle_solver (
       if (abort) begin
         done     <= 1'b1;
         singular <= 1'b1;
-      end else if (phase == FINISH && tail == 3'd4) begin
+      end else if (phase == FINISH && tail == 3'd5) begin
         done     <= 1'b1;
         singular <= 1'b0;
       end

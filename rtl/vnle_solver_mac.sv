@@ -12,7 +12,7 @@ module vnle_solver_mac #(
   // operand latch
   input  logic                     load,
   input  logic [W-1:0]             a_in,
-  input  logic [W-1:0]             b_in,
+  input  logic signed [W-1:0]      b,
 
   // product stage
   input  logic [2:0]               align,
@@ -22,15 +22,13 @@ module vnle_solver_mac #(
   input  logic                     y_en,
   input  logic                     y_capture,
   input  logic [2:0]               y_index,
-  input  logic [28:0]              capture,
-  input  logic                     w_en,
+  input  logic [23:0]              capture,
   input  logic                     w_product,
 
   output logic [45:0]              product,
   output logic [45:0]              acc,
-  output logic                     wen,
-  output logic [45:0]              wdata,
-  output logic [Y_COUNT*29-1:0]    y_all
+  output logic [45:0]              write_data,
+  output logic [Y_COUNT*24-1:0]    y_all
 );
 
   localparam int HALF = W / 2;
@@ -39,15 +37,13 @@ module vnle_solver_mac #(
   localparam logic [1:0] ACC_SUB  = 2'd2;
 
   // ----------------------------------------------------------------------
-  // Operands
+  // Operand, b is shared by the four lanes
   // ----------------------------------------------------------------------
   logic signed [W-1:0] a;
-  logic signed [W-1:0] b;
 
   always_ff @(posedge clk) begin
     if (load) begin
       a <= a_in;
-      b <= b_in;
     end
   end
 
@@ -94,13 +90,13 @@ module vnle_solver_mac #(
   // ----------------------------------------------------------------------
   // Accumulate stage
   // ----------------------------------------------------------------------
-  logic [28:0] y [Y_COUNT];
-  logic [28:0] y_selected;
+  logic [23:0] y [Y_COUNT];
+  logic [23:0] y_selected;
   logic [45:0] minuend;
   logic [45:0] difference;
 
   assign y_selected = y[y_index];
-  assign minuend    = y_en ? {{6{y_selected[28]}}, y_selected, 11'd0} : acc;
+  assign minuend    = y_en ? {{11{y_selected[23]}}, y_selected, 11'd0} : acc;
   assign difference = minuend - product;
 
   always_ff @(posedge clk) begin
@@ -111,25 +107,15 @@ module vnle_solver_mac #(
     end
 
     if (y_en) begin
-      y[y_index] <= y_capture ? capture : difference[39:11];
-    end
-
-    if (w_en) begin
-      wdata <= w_product ? product : difference;
+      y[y_index] <= y_capture ? capture : difference[34:11];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wen <= 1'b0;
-    end else begin
-      wen <= w_en;
-    end
-  end
+  assign write_data = w_product ? product : difference;
 
   always_comb begin
     for (int n = 0; n < Y_COUNT; n++) begin
-      y_all[n*29 +: 29] = y[n];
+      y_all[n*24 +: 24] = y[n];
     end
   end
 
