@@ -153,12 +153,455 @@ largest bank holds 26 entries.
 3. Capture
 ==========
 
-.. capture section
+``vnle_capture`` runs on clk_rx. It passes the sample bus through five
+register stages, cuts one nine-sample window out of the stage registers every
+STRIDE cycles, adds the preamble reference bit of the centre symbol and writes
+the window into the history. It also owns the clk_rx side of the history,
+configuration and status handshakes and counts accepted and dropped bursts.
+
+3.1 Pass-through
+----------------
+
+Five 384-bit registers ``s1`` to ``s5`` carry the sample bus from ``rx_data``
+to ``eq_data``. They have no reset and no enable, and ``eq_data`` is driven
+directly by ``s5``. A word sampled at edge t is on ``eq_data`` from edge t+4,
+and the equalizer samples it at edge t+5, so the latency is 5 clk_rx cycles
+port to port. It does not change in any mode or reset. Stages ``s1`` to ``s3``
+also serve as the capture window and sit in the west strip, while ``s4`` and
+``s5`` sit in the east strip.
+
+3.2 Window select
+-----------------
+
+Window n is centred on symbol c(n) = 64 x STRIDE x n + PHASE of the burst and
+is taken in the cycle in which ``s2`` holds its centre word. ``s3`` then holds
+the word before it and ``s1`` the word after it. The 72 samples that a window
+can reach form the span listed below.
+
+=================  ======================  ============
+Span samples       Source                  Samples
+=================  ======================  ============
+0 to 3             ``s3`` (previous word)  60 to 63
+4 to 67            ``s2`` (centre word)    0 to 63
+68 to 71           ``s1`` (next word)      0 to 3
+=================  ======================  ============
+
+Window sample j (0 to 8) is span sample PHASE + j. The nine 64-to-1 selects
+are split into two registered 8-to-1 steps, with PHASE held as two one-hot
+codes from the accepted strobe:
+
+#. The coarse step keeps the 16 span samples from 8 x PHASE[5:3] on, and the
+   8 reference bits from the same position, in the ``coarse`` registers.
+#. The fine step takes the nine samples from PHASE[2:0] on and one reference
+   bit, and registers them with the address and write enable as the history
+   word.
+
+The history word is written by the macro at the next edge. Counted from the
+edge E0 that samples the burst word, the steps of window n fall on the edges
+listed below.
+
+=======================  ===========================================
+Edge                     Event
+=======================  ===========================================
+E0                       burst word and ``rx_burst`` sampled
+E0 + 1                   strobe accepted, STRIDE, PHASE, SEED and LOADING latched
+E0 + STRIDE x n + 2      ``coarse`` registers loaded
+E0 + STRIDE x n + 3      ``hist_wdata``, ``hist_waddr`` and ``hist_wen`` loaded
+E0 + STRIDE x n + 4      window n written into the history
+E0 + 255 x STRIDE + 4    window 255 written and ``full`` raised
+=======================  ===========================================
+
+Window n is therefore written 3 edges after the edge that samples word
+STRIDE x n + 1 of the burst, which is the last word that it can use (the
+capture latency). A burst occupies the capture for 255 x STRIDE + 4 cycles,
+which is 259 cycles (333 ns) at STRIDE 1 and 769 cycles (0.99 us) at STRIDE 3.
+Window n goes to address n[6:0] of history macro n[7]. Bits 63:55 of the
+history word are tied to 0.
+
+3.3 Preamble reference
+----------------------
+
+A 15-bit state register holds reference bits s(64k) to s(64k + 14) while
+``s2`` holds burst word k. It is loaded with SEED at the accepted strobe, when
+``s2`` receives the burst word, and steps 64 symbols per cycle while windows
+are selected. The step and the expansion to the 64 reference bits of the word
+are XOR networks of at most five inputs per bit, built from
+s(m) = s(m - 14) XOR s(m - 15). The reference bit of window n is selected by
+PHASE in the same two steps as the samples, so it is s(c(n)). A zero SEED
+gives a reference of 0 in every window.
+
+3.4 Burst acceptance and history ownership
+------------------------------------------
+
+``rx_burst`` is registered at the port. The registered strobe is accepted when
+the history is free and the configuration has been loaded since the last
+reset. Otherwise it is dropped. An accepted strobe latches STRIDE, PHASE and
+SEED for the window select and LOADING into ``loading_held``, so a later
+configuration load does not change a burst in progress. ``loading_held`` has
+no reset and changes only at an accepted strobe, while ``full`` and the
+synchronized ``owned`` are both low.
+
+The history passes between clk_rx and clk_sol in four states, listed below.
+``owned`` is synchronized with ``vnle_sync`` and is seen two edges late.
+
+==============  ========  ===============================================  ==============
+State           ``full``  Leaves when                                      Next state
+==============  ========  ===============================================  ==============
+FREE            0         a strobe is accepted                             FILLING
+FILLING         0         window 255 is written (``full`` rises)           WAIT_OWNED
+WAIT_OWNED      1         synchronized ``owned`` is high                   WAIT_RELEASE
+WAIT_RELEASE    1 or 0    synchronized ``owned`` is low (``full`` falls)   FREE
+==============  ========  ===============================================  ==============
+
+Only FREE accepts a strobe, so a strobe during FILLING, while clk_sol holds
+the history, or before the configuration is loaded, is dropped. Reset puts the
+history in WAIT_RELEASE with ``full`` low. Capture is then free one edge after
+the reset ends if ``owned`` is low, and otherwise waits until clk_sol has
+finished reading.
+
+Two 16-bit counters, ``captured`` and ``dropped``, count accepted and dropped
+strobes. They wrap and are cleared by reset. A strobe that is sampled while
+the unit is in reset is neither accepted nor counted.
+
+3.5 Configuration load
+----------------------
+
+The working copy of STRIDE, PHASE, SEED and LOADING is loaded from
+``cfg_data`` in the cycle in which the synchronized ``cfg_req`` is high and
+``cfg_ack`` is low, and ``cfg_ack`` rises at the same edge. It falls one edge
+after the synchronized ``cfg_req`` falls. A STRIDE field of 0 is stored as 1. The working copy has no reset,
+because it is used only once ``cfg_valid`` is set by the first load after
+reset. A strobe accepted in the cycle of a load uses the previous values.
+
+``rx_ready`` is the reset level delayed by one register. It is low in reset
+and rises one edge after the reset ends. The register block sends the whole
+configuration again on every rising ``rx_ready``.
+
+3.6 Status snapshot
+-------------------
+
+In the cycle in which the synchronized ``snap_req`` is high and ``snap_ack``
+is low, ``snap_data`` is loaded and ``snap_ack`` rises at the same edge.
+``snap_data`` has no reset and holds its value until the next request. Its
+fields are listed below.
+
+=======  ==============  ==============================================
+Bits     Field           Meaning
+=======  ==============  ==============================================
+34       ``cfg_valid``   configuration loaded since the last reset
+33       ``full``        history full, or held by clk_sol
+32       ``capturing``   a burst is being written (FILLING)
+31:16    ``dropped``     strobes dropped since the last reset
+15:0     ``captured``    strobes accepted since the last reset
+=======  ==============  ==============================================
+
+3.7 Reset
+---------
+
+The reset of the unit is synchronous. It clears the ownership state,
+``full``, the strobe register, the window pipeline valid bits and write
+enables, the counters, ``cfg_valid``, ``cfg_ack``, ``snap_ack`` and
+``rx_ready``. A capture in progress is abandoned, and the windows already
+written stay in the history but are never handed to clk_sol. The pass-through
+stages, the synchronizers and the held registers (``loading_held``,
+``snap_data``, the working copy) keep their contents.
+
+The unit needs its reset to be low for at least 16 clk_rx cycles (20.6 ns).
+Two round trips set this length:
+
+#. ``rx_ready`` must stay low for longer than one clk_reg period (10 ns, 7.8
+   clk_rx cycles) plus the synchronizer aperture, or the register block can
+   miss the rising edge and never resend the configuration.
+#. A ``full`` that the reset drops can already have been taken by clk_sol.
+   clk_sol raises ``owned`` only in the cycle after one in which its
+   synchronized ``full`` was high, so ``owned`` rises at most 3 clk_sol cycles
+   after ``full`` falls and is seen through two clk_rx stages, at most 6
+   clk_rx cycles in all. Capture must still be in reset
+   when it arrives, or it would accept a burst into a history that clk_sol
+   reads.
+
+The block's minimum reset length in the Interface Specification, section 5.2,
+is longer than both.
+
+3.8 Size and logic depth
+------------------------
+
+The unit was synthesized alone with yosys and ABC on the RVT SS library, with
+an ideal clock and without wire load or fanout repair. The figures are listed
+below.
+
+===========================================  ===============
+Item                                         Value
+===========================================  ===============
+Cells, DFFHQx4 mapping                       3,464
+Cells, DFFHQNx1 mapping, 2,224 INVx1 added   5,670
+Flip-flops                                   2,291
+Pass-through flip-flops                      1,920
+Window pipeline flip-flops                   177
+Longest path, strobe accept to load enables  620 ps, 4 gates
+Coarse step, PHASE code to ``coarse``        363 ps, 4 gates
+Preamble reference step                      334 ps, 4 gates
+===========================================  ===============
+
+The longest path runs from the ownership state through the accept term, which
+drives 59 load enables and will be buffered in the flow. Every path leaves at
+least 600 ps of the 1.286 ns period before wires and clock skew.
 
 4. Correlation Engine
 =====================
 
-.. engine section
+The correlation engine runs on clk_sol. ``vnle_pass_ctrl`` takes the history
+from capture, reads its 256 windows once per pass and hands the window index
+to ``vnle_regressor``, which reads the history macros, forms the 18 terms and
+broadcasts them through one repeater register per group of six lanes. Each
+``vnle_lane`` multiplies two selected terms and accumulates one correlation
+entry over the pass. At the end of each pass pass control writes the lane
+results into the eight banks while the next pass runs, and after the last
+pass it writes the rest and starts the solver. Entries, bank map and number
+formats are defined in sections 2.2 and 2.4.
+
+4.1 Term word
+-------------
+
+The regressor forms the 18 terms of the Interface Specification, section 3.2,
+from the nine samples of a history word (section 2.3). Term j (0 to 17) is
+placed in bits 8j+7:8j of the 144-bit term word. The reference bit of the
+centre symbol travels beside the word as one bit, and the lane turns it into
+the reference term (+16 for 1, -16 for 0) when a select is 18.
+
+The five squares are built from the 21 distinct partial products of the
+sample magnitude, which is about half the logic of a general 6 by 6
+multiplier. The four adjacent products use a signed multiplier. Both are
+shifted right by three and saturated at +127 before the term register.
+
+4.2 Pipeline and latencies
+--------------------------
+
+All stages are registered and every term or product stage has a full clk_sol
+cycle. The stages are listed below for a read that pass control issues in
+cycle t.
+
+=========  ==================  ==================================================
+Cycle      Unit                Register or event
+=========  ==================  ==================================================
+t          pass control        ``rd_valid``, ``rd_index``, ``rd_first``,
+                               ``rd_last``; ``hist_ren`` and ``hist_raddr`` are
+                               decoded from them without a register
+t + 1      history macro       read data, selected by the registered
+                               ``rd_index[7]``; terms formed
+t + 2      regressor           term register (144 bits, reference, flags)
+t + 3      regressor           repeater register of each group, lane inputs
+t + 4      lane                operand register (two selected terms)
+t + 5      lane                product register (16 bits)
+t + 6      lane                accumulator, and ``result`` at the last window
+=========  ==================  ==================================================
+
+``valid``, ``first`` and ``last`` travel with the terms. A lane loads its
+accumulator with the product when ``first`` is set and adds the product in
+every other cycle, in one 24-bit addition, because consecutive windows hit the
+same entry. At ``last`` the sum is loaded into ``result``. For a pass whose
+last read is in cycle L, ``result`` is valid from cycle L + 6 and holds until
+cycle L + 262, when the next pass loads it. After the last pass it holds
+until the next training.
+
+A lane takes ``sel_a`` and ``sel_b`` from its ports in the cycle that carries
+``first`` and holds them for the rest of the pass. Pass control changes the
+selects in the cycle of the first read of a pass, three cycles before any lane
+uses them.
+
+``lane_enable`` is high from the first read of a training until cycle L + 5
+of its last pass, the last cycle whose edge registers a result. The lane
+clock therefore runs for 256 x passes + 5 cycles per training and is stopped
+during the solve.
+
+4.3 Pass schedule
+-----------------
+
+A training runs 189 / LANES passes (rounded up) of 256 reads each, back to
+back and without a gap. ``rd_first`` marks index 0 and ``rd_last`` index 255
+of every pass. The results of a pass are written while the next pass reads,
+and those of the last pass before the solver starts. The schedule at each
+supported lane count is listed below, with the cycle of ``solver_start``
+counted from the clk_sol edge that first samples ``full`` high.
+
+=======  ======  ==================  ======================  ===============
+LANES    Passes  Entries in the      Bank write cycles of    ``solver_start``
+                 last pass           the last pass           cycle
+=======  ======  ==================  ======================  ===============
+24       8       21                  8                       2,063
+25       8       14                  5                       2,060
+26       8       7                   3                       2,058
+27       7       27                  9                       1,808
+28       7       21                  8                       1,807
+=======  ======  ==================  ======================  ===============
+
+The cycle of ``solver_start`` is 2 + 256 x passes + 5 + W, where W is the
+number of write cycles of the last pass. At 24 lanes it is made up of two
+synchronizer cycles, 2,048 reads, six cycles from the last read to the last
+result and eight write cycles, the last of which carries ``solver_start``.
+This is the 3 + 2,048 + 12 cycles of the training budget (section 7). The
+passes before the last take 7 to 9 write cycles, well inside the 256 cycles
+that the results are held.
+
+4.4 Entry map
+-------------
+
+In pass q lane l computes entry e = q x LANES + l, with the column-major
+numbering of section 2.4, so its selects are ``sel_a`` = i and ``sel_b`` = k.
+Pass control holds the map as a table that is evaluated at elaboration: each
+select bit of each lane is a function of the 3-bit pass count and synthesizes
+to one or two gates, about 130 cells at 24 lanes. A shift chain that walked
+(i, k) into the lanes would need 10 x LANES flip-flops with load enables and
+cost more. Lanes past entry 188 in the last pass keep the selects of the pass
+before, and their results are not written.
+
+The bank writer walks the same order with three counters: row i, column k
+and the lane of the current segment. The row and column carry over from one
+pass to the next and are cleared when ``owned`` rises.
+
+4.5 Bank writes
+---------------
+
+Each write cycle takes one segment: up to four lanes that hold consecutive
+rows of one column. A segment ends at four lanes, at the end of the column or
+at the last lane of the pass. Consecutive rows of a column lie in consecutive
+banks (section 2.4), so the banks of a segment are distinct, and also
+distinct modulo 4. The data path uses this in two steps. Each lane result is
+first picked by lane number modulo 4 (a one-of-seven select), and the four
+words are then rotated onto the four bank classes (bank number modulo 4) and
+registered. Banks b and b + 4 share one class word, and only one of them is
+enabled in a cycle. A segment spans at most two addresses of its column,
+base(k) + (i - k) / 8 and the next one, so both are registered with a near
+and a far enable per bank.
+
+The word written is E(i, k) x 2^22: the 24-bit result in bits 45:22 and zeros
+in bits 21:0. A segment is formed in cycle c from the held lane results,
+registered at the end of c, presented to the banks in cycle c + 1 and written
+at the end of c + 1. The writer of a pass starts in cycle L + 6.
+
+The bank write port is shared with the solver. The registered write signals
+of pass control are zero outside its write cycles, and the port is their OR
+with the solver's write port gated by "pass control not writing". The
+solver's ``bank_wen``, ``bank_waddr`` and ``bank_wdata`` therefore reach the
+banks without a register in every other cycle, and the solver must hold its
+``bank_wen`` low while it is idle. Pass control writes only between the rise
+of ``owned`` and ``solver_start``, while the solver is idle.
+
+4.6 Solver start
+----------------
+
+``solver_start`` is a one-cycle pulse in the cycle in which the last bank
+write is presented. The write lands at the end of that cycle, and the solver,
+which samples ``start`` at the same edge, can issue its first bank read one
+cycle later at the earliest. ``solver_loading`` is loaded from
+``loading_held`` when ``owned`` rises and holds until the next rise, which
+waits for ``solver_done``. ``solver_enable`` is high from the ``solver_start``
+cycle up to and including the ``solver_done`` cycle.
+
+4.7 History handshake with capture
+----------------------------------
+
+The history belongs to clk_sol from the rise of ``owned`` until its fall after
+the last read. ``full`` is synchronized with ``vnle_sync``. The levels are
+listed below.
+
+=================  =========  ==================================================
+Signal             Driver     Meaning
+=================  =========  ==================================================
+``full``           capture    256 windows written, history waiting or in use
+``loading_held``   capture    LOADING of the burst, stable while ``full`` is high
+``owned``          pass ctl   history in use by clk_sol
+=================  =========  ==================================================
+
+``owned`` rises when synchronized ``full`` is high, pass control is armed, no
+training is in progress (from the rise of ``owned`` to ``solver_done``) and
+``solver_busy`` is low. With the solver idle it rises at the second edge after
+the edge that first samples ``full`` high, and the first read is issued in the
+same cycle. ``owned`` falls at the edge that ends the last read of the last
+pass. That edge is also the one at which the macro samples the last read, and
+capture sees the fall two clk_rx edges later at the earliest.
+
+Pass control is armed while ``owned`` and synchronized ``full`` are both low,
+and disarmed when ``owned`` rises, so one ``full`` level is trained only once.
+A fall of ``full`` during a training, which a reset of clk_rx causes, is
+ignored, and the training runs to its end. When ``full`` rises while a solve
+is still running (bursts at the shortest spacing), ``owned`` waits for
+``solver_done``.
+
+The armed flag resets to 1. A reset of clk_sol lasts longer than the round
+trip of ``owned`` to capture and of ``full`` back (Interface Specification,
+section 5.2), so a ``full`` level still seen when the reset ends belongs to a
+history that has not been read, and it is trained (Interface Specification,
+section 5.1).
+
+4.8 Status
+----------
+
+Two 16-bit counters wrap and are cleared by reset: ``trained`` counts
+``solver_done`` pulses without ``solver_singular``, and ``singular_count``
+those with it. ``snap_req`` is synchronized with ``vnle_sync``. When it is
+seen high with ``snap_ack`` low, the held snapshot register is loaded and
+``snap_ack`` rises in the same edge. ``snap_ack`` falls when ``snap_req`` is
+seen low. The snapshot register has no reset. Its fields are listed below.
+
+=======  ==================  ===========================================
+Bits     Field               Meaning
+=======  ==================  ===========================================
+15:0     ``trained``         solves finished without a small pivot
+31:16    ``singular_count``  solves stopped on a small pivot
+32       ``solving``         a solve runs (``solver_start`` to ``done``)
+=======  ==================  ===========================================
+
+4.9 Reset
+---------
+
+A clk_sol reset clears ``owned``, the read counters, the write enables,
+``solver_start``, ``solving``, the counters and ``snap_ack``, and it sets the
+armed flag. A training in progress is aborted and starts no solve. The
+regressor and lane flags (``valid``, ``first``, ``last`` in every stage) are
+cleared, and the lane clock gate is open during reset. Term, product,
+accumulator and result registers, the bank write data, ``solver_loading`` and
+the snapshot register have no reset, because every one is loaded before it is
+used.
+
+4.10 Size and logic depth
+-------------------------
+
+Each unit was synthesized alone with yosys (Booth multipliers) and mapped by
+ABC onto the RVT SS library with DFFHQNx1 flip-flops, once for area and once
+with the flow's speed script at 1.111 ns. The slack is from OpenSTA on the
+speed-mapped netlist, with an ideal clock, inputs at 150 ps and without wires.
+The figures at 24 lanes (4 groups) are listed below.
+
+==================  ==========  ===========  ===========  ==========  =========
+Unit                Plan        Cells, area  Cells,       Flip-flops  Slack
+                                mapping      speed map                (ps)
+==================  ==========  ===========  ===========  ==========  =========
+``vnle_lane``       850         802          1,095        94          341
+``vnle_regressor``  1,800       2,355        2,806        714         191
+``vnle_pass_ctrl``  1,500       2,130        2,641        251         375
+==================  ==========  ===========  ===========  ==========  =========
+
+At 28 lanes (5 groups) the regressor takes 2,628 cells and pass control
+2,210 in the area mapping, and the lane is unchanged.
+
+The critical path of the lane is the 8 by 8 multiplier, about 710 ps with the
+clock-to-output time. The regressor's is the 6 by 6 product from the macro
+read data to the term register. In pass control the longest path runs from
+the pass count through the select table to ``lane_sel_a`` and ``lane_sel_b``.
+Its nets fan out to every lane and are barely buffered in this mapping, which
+leaves only 26 ps at 28 lanes. The flow's repair buffers them. The selects are
+used three cycles after the pass count changes (section 4.2), so these paths
+may also take a three-cycle multicycle exception from the pass count to the
+lane select and operand registers.
+
+The regressor count holds about 580 inverters that drive the repeater
+outputs, because the only flip-flop of the library has an inverted output,
+and most of them remain when the lanes are synthesized with it. The repeater
+registers are marked keep, so synthesis does not merge them into one. In pass
+control, the bank port that is shared with the solver takes about 450 cells
+for its 416 bits, the one-of-seven lane result select about 340 and the
+rotation onto the bank classes about 240.
 
 5. Solver
 =========
@@ -168,7 +611,296 @@ largest bank holds 26 entries.
 6. Tap Port, Registers and Resets
 =================================
 
-.. regs section
+6.1 Registers and Register Port
+-------------------------------
+
+6.1.1 Structure
+~~~~~~~~~~~~~~~
+
+``vnle_regs`` runs on clk_reg. It holds the configuration registers, a
+configuration shadow that is copied to the clk_rx domain, a copy of the
+latest status snapshot from each of clk_rx and clk_sol, and the two sticky
+error bits. Every level that enters from another clock passes through its own
+``vnle_sync`` instance (``rx_ready``, ``cfg_ack``, ``rx_snap_ack`` and
+``sol_snap_ack``). The shadow has no reset. Every other register of the unit
+is reset synchronously by ``rst_n``.
+
+6.1.2 Register map
+~~~~~~~~~~~~~~~~~~
+
+The registers are listed below with the place that their value comes from.
+Addresses are byte addresses. Only the eight listed addresses decode. Any other
+address, including an unaligned one such as 0x01, reads 0, ignores writes and
+is still acknowledged.
+
+=======  ============  ======  ============  =========================================  ===============
+Address  Name          Access  Reset         Fields                                     Source
+=======  ============  ======  ============  =========================================  ===============
+0x00     ``CONFIG``    RW      0x0000_0001   [1:0] STRIDE, [13:8] PHASE                 register
+0x04     ``SEED``      RW      0x0000_7FFF   [14:0] SEED                                register
+0x08     ``LOADING``   RW      0x0000_0400   [21:0] LOADING                             register
+0x0C     ``STATUS``    RO      0x0000_0000   [0] CONFIG_LOADED, [1] CAPTURING,          see 1.5
+                                             [2] HISTORY_FULL, [3] SOLVING
+0x10     ``ERRORS``    W1C     0x0000_0000   [0] SINGULAR, [1] DROPPED                  see 1.6
+0x14     ``CAPTURED``  RO      0x0000_0000   [15:0] bursts accepted                     rx snapshot
+0x18     ``TRAINED``   RO      0x0000_0000   [15:0] solves ended with taps              sol snapshot
+0x1C     ``DROPPED``   RO      0x0000_0000   [15:0] bursts dropped                      rx snapshot
+=======  ============  ======  ============  =========================================  ===============
+
+STRIDE is stored as written, so 0 reads back as 0, and clk_rx treats it as 1.
+A LOADING write below 64 stores 64. Writes to the read-only registers are
+ignored.
+
+6.1.3 Port timing
+~~~~~~~~~~~~~~~~~
+
+The port is a four-phase handshake on clk_reg. The block decides at each rising
+edge from the sampled ``reg_req`` and its own ``reg_ack``. The cycle-by-cycle
+behaviour of the shortest access is shown below, with edge 1 the first edge
+that samples ``reg_req`` high.
+
+====  ===============  ==============================================================
+Edge  Sampled          Action
+====  ===============  ==============================================================
+1     req 1, ack 0     access performed: a write updates the register, a read
+                       latches the addressed value. ``reg_ack`` rises. ``reg_rdata``
+                       carries the read value, or 0 for a write.
+2     req 1, ack 1     no change. The host sees ``reg_ack`` and drops ``reg_req``.
+3     req 0, ack 1     ``reg_ack`` falls and ``reg_rdata`` returns to 0.
+====  ===============  ==============================================================
+
+An access therefore takes three clk_reg cycles. ``reg_addr``, ``reg_wr`` and
+``reg_wdata`` are used only at edge 1. While ``rst_n`` is low, ``reg_ack`` and
+``reg_rdata`` are 0 and no access is performed. A request that is held high
+through the reset is performed at the first edge that samples ``rst_n`` high.
+
+6.1.4 Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shadow ``cfg_data`` carries the four configuration fields to the clk_rx
+domain. Its layout is given below.
+
+==========  ========
+Bits        Field
+==========  ========
+[1:0]       STRIDE
+[7:2]       PHASE
+[22:8]      SEED
+[44:23]     LOADING
+==========  ========
+
+A load is queued by a rising edge of the synchronized ``rx_ready``, by a write
+to ``CONFIG``, ``SEED`` or ``LOADING``, and by the clk_reg reset itself. A
+queued load copies the registers into the shadow and raises ``cfg_req`` at the
+first edge where ``rst_n`` is high and both ``cfg_req`` and the synchronized
+``cfg_ack`` are low. ``cfg_req`` falls when the synchronized ``cfg_ack`` is
+seen high. clk_rx loads its working copy while its synchronized request is high
+and its ``cfg_ack`` is low, and raises ``cfg_ack`` in the same edge. A write
+that arrives while a load is in flight queues one more load, which follows as
+soon as ``cfg_ack`` has been seen low. If the write and the start of a load fall
+on the same edge, the load carries the old value and the write stays queued.
+
+``STATUS.CONFIG_LOADED`` is 1 when the clk_rx snapshot shows a valid
+configuration, no load is queued, and no request is waiting for its
+acknowledge. It can lag the clk_rx domain by a few clk_reg cycles, but it is
+never 1 while clk_rx holds an older configuration.
+
+6.1.5 Status snapshots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit requests a snapshot from clk_rx and from clk_sol without pause. Each
+request level is the inverse of its synchronized acknowledge, which gives a
+four-phase handshake with no idle state. The far side loads its held snapshot
+while its synchronized request is high and its acknowledge low. The clk_reg copy
+loads from the held snapshot in the edge where the synchronized acknowledge is
+first seen high. The snapshot layouts are given below.
+
+==========  ===================  =====================
+Bits        rx snapshot          sol snapshot
+==========  ===================  =====================
+[15:0]      captured count       trained count
+[31:16]     dropped count        singular count
+[32]        capturing            solving
+[33]        history full         .
+[34]        configuration valid  .
+==========  ===================  =====================
+
+A snapshot is refreshed every 60 ns with the functional clocks (6 clk_reg
+cycles, measured in the unit testbench) and every 100 ns with all three clocks
+at 100 MHz. While the synchronized ``rx_ready`` is low, the clk_rx copy is held
+at 0, because the clk_rx domain is in reset and its counters and status bits
+are 0. ``STATUS`` bits 1 to 3 and the three counter registers read the copies.
+
+6.1.6 Sticky errors
+~~~~~~~~~~~~~~~~~~~
+
+``ERRORS.DROPPED`` is set when a new rx snapshot carries a dropped count that
+differs from the copy and is not 0. ``ERRORS.SINGULAR`` follows the same rule
+with the singular count of the sol snapshot. A count that returns to 0 in a
+reset of its domain therefore sets nothing. Because the clk_rx copy is cleared
+while ``rx_ready`` is low, a burst that is dropped during the configuration
+reload after a clk_rx reset sets ``ERRORS.DROPPED`` even when the count comes
+back to its old value.
+
+The first snapshot from each side after a clk_reg reset only fills the copy,
+because its counts were made before the reset. A drop or a singular solve that
+happens between the clk_reg reset and that first snapshot (at most about
+100 ns) is counted but does not set its error bit.
+
+Writing 1 to a bit clears it. A set in the same edge wins over the clear.
+
+6.2 Tap Port
+------------
+
+6.2.1 Structure
+~~~~~~~~~~~~~~~
+
+``vnle_tap_port`` carries the 216 tap bits from the solver (clk_sol) to the
+``tap_coef`` and ``tap_strobe`` ports (clk_rx). Its registers are listed below.
+
+================  ========  =====  ========  ==================================================
+Register          Clock     Bits   Reset     Loads
+================  ========  =====  ========  ==================================================
+holding register  clk_sol   216    none      with both ``tap_req`` and synchronized ``tap_ack`` low
+pending           clk_sol   1      0         set by ``done`` without ``singular``
+``tap_req``       clk_sol   1      0         rises with the holding register load
+``tap_coef``      clk_rx    216    none      with ``tap_strobe``
+``tap_strobe``    clk_rx    1      0         one cycle per transfer
+``tap_ack``       clk_rx    1      0         rises with ``tap_strobe``
+================  ========  =====  ========  ==================================================
+
+6.2.2 Transfer
+~~~~~~~~~~~~~~
+
+A ``done`` pulse without ``singular`` loads the holding register from ``taps``
+in the same edge when the handshake is idle. Otherwise the set is marked
+pending and loaded as soon as both levels are low. ``tap_req`` rises with the
+load and falls when the synchronized ``tap_ack`` is seen high. In clk_rx, the
+edge that finds the synchronized request high and ``tap_ack`` low loads
+``tap_coef`` from the holding register, drives ``tap_strobe`` high for that one
+cycle and raises ``tap_ack``. ``tap_ack`` falls when the synchronized request is
+low.
+
+From the clk_sol edge that samples ``done`` to the clk_rx edge that samples
+``tap_strobe`` at the port, the unit testbench measured at most 4.6 clk_sol
+cycles with the functional clocks. The training budget allows 6 cycles for the
+tap handshake.
+
+The holding register is read by clk_rx while ``taps`` may already be used for
+the next solve, so the port relies on ``taps`` being valid from ``done`` until
+the holding register has loaded. This holds because the next ``start`` follows
+a ``done`` by at least one full set of passes (2,048 cycles), and a transfer
+takes about 10 clk_sol cycles. If two sets arrive closer than a transfer, the
+newer one replaces the pending one and the older one is never strobed.
+
+6.2.3 Resets
+~~~~~~~~~~~~
+
+A clk_sol reset drops ``tap_req`` and clears pending. The holding register
+keeps its value, so clk_rx, which can still see the request through its
+synchronizer, strobes either the whole tap set or nothing. A clk_rx reset drops
+``tap_strobe`` and ``tap_ack`` but keeps ``tap_coef``. If ``tap_req`` is still
+high after the reset, the transfer is made again and strobes the same taps. No
+reset changes ``tap_coef``.
+
+6.3 Resets
+----------
+
+6.3.1 Reset chain
+~~~~~~~~~~~~~~~~~
+
+Each domain reset port drives one ``vnle_reset_sync``. Two flip-flops with
+asynchronous clear and synchronous release are followed by two plain
+flip-flops in the same domain. The output therefore falls and rises only at
+clock edges, so synchronous resets and clock-gate enables never see an
+asynchronous edge. The latency of the chain is listed below, counted in edges
+of the domain clock after the port changes.
+
+==============  ===================  =================================
+Port change     ``rst_n`` follows    First edge that acts on it
+==============  ===================  =================================
+falls           edge 2               edge 3 (logic takes reset values)
+rises           edge 4               edge 5 (first active edge)
+==============  ===================  =================================
+
+A port pulse shorter than one clock period still holds ``rst_n`` low for two
+cycles. The clocks must run while the port is low, because the plain
+flip-flops have no reset. With ``test_mode`` at 1 the output is ``rst_port_n``
+through a multiplexer, for scan.
+
+6.3.2 Minimum reset length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of domain D must last until every level that D drops has reached each
+far side F, the reply of F has come back, and it has passed the synchronizer of
+D. Otherwise D could start a new transfer on a stale far-side level. The drop
+happens at edge 3 after the port falls, the far side sees it after its two
+synchronizer stages and answers at its next edge (3 periods of F), and D sees
+the answer after two stages of its own. D acts at edge 5 after the port rises.
+With one extra period on each side for a synchronizer that resolves late, the
+port must stay low for at least
+
+    L = 4 T(F) + 2 T(D)
+
+for the slowest far side of each domain. The minimum lengths that follow are
+listed below.
+
+=============  ===========================================  ===================  ==========
+Reset          Round trips it must clear                    Slowest far side     Minimum
+=============  ===========================================  ===================  ==========
+``rst_reg_n``  configuration, rx and sol snapshots          clk_rx (1.286 ns)    25.1 ns
+``rst_rx_n``   configuration, rx snapshot, ``rx_ready``,    clk_reg (10 ns)      42.6 ns
+               taps, full and owned
+``rst_sol_n``  sol snapshot, taps, full and owned           clk_reg (10 ns)      42.2 ns
+=============  ===========================================  ===================  ==========
+
+With all three clocks at 100 MHz the same rule gives 60 ns. ``rx_ready`` must
+also be low for at least two clk_reg periods to be seen, which needs 18.7 ns
+and is covered. The Interface Specification, section 5.2, sets one minimum of
+50 ns for every reset, which covers the longest derived minimum.
+
+6.3.3 Reset of the register and tap units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The effect of each reset on the two units is listed below.
+
+=============  ===================================================================
+Reset          Effect
+=============  ===================================================================
+``rst_reg_n``  Registers return to their reset values and one configuration load
+               is queued. The shadow keeps its value until that load. Snapshot
+               copies and error bits return to 0.
+``rst_rx_n``   ``rx_ready`` falls, so the clk_rx copy reads 0, and its rise
+               queues a configuration load. ``tap_strobe`` and ``tap_ack`` fall
+               and a waiting tap request is answered again after the reset.
+``rst_sol_n``  ``tap_req`` and pending fall. The sol snapshot keeps its last
+               value until clk_sol answers again with its counts at 0.
+=============  ===================================================================
+
+6.3.4 Verification
+~~~~~~~~~~~~~~~~~~
+
+The unit testbenches in ``tests/infra`` run every reset at 160 ns and at the
+derived minimum (43 ns with the functional clocks, 60 ns with all clocks at
+100 MHz), in each clk_sol and clk_rx cycle of a tap transfer, in each cycle of
+a configuration load, and all together from random points. Each runs on
+Verilator and Icarus. The results are listed below.
+
+=================  ===============================================================
+Testbench          Checked
+=================  ===============================================================
+``tb_reset_sync``  2 edges to assert and 4 to release at eight phases, output only
+                   at clock edges, short port pulse, ``test_mode`` bypass
+``tb_regs``        port protocol on every access, register map and reset values,
+                   LOADING minimum, unlisted addresses, configuration resend after
+                   ``rx_ready`` rises, a write during a load, sticky bits,
+                   shadow stable whenever clk_rx can sample it
+``tb_tap_port``    485 tap sets, every strobe a complete issued set in order,
+                   one-cycle strobe, ``tap_coef`` changes only with the strobe,
+                   holding register stable whenever clk_rx can sample it
+``tb_wrappers``    clock gate pulses whole and only when enabled, memory write,
+                   read and hold on two clocks
+=================  ===============================================================
 
 7. Training Budget
 ==================
