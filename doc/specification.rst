@@ -639,9 +639,9 @@ Address  Name          Access  Reset         Fields                             
 0x00     ``CONFIG``    RW      0x0000_0001   [1:0] STRIDE, [13:8] PHASE                 register
 0x04     ``SEED``      RW      0x0000_7FFF   [14:0] SEED                                register
 0x08     ``LOADING``   RW      0x0000_0400   [21:0] LOADING                             register
-0x0C     ``STATUS``    RO      0x0000_0000   [0] CONFIG_LOADED, [1] CAPTURING,          see 1.5
+0x0C     ``STATUS``    RO      0x0000_0000   [0] CONFIG_LOADED, [1] CAPTURING,          see 6.1.5
                                              [2] HISTORY_FULL, [3] SOLVING
-0x10     ``ERRORS``    W1C     0x0000_0000   [0] SINGULAR, [1] DROPPED                  see 1.6
+0x10     ``ERRORS``    W1C     0x0000_0000   [0] SINGULAR, [1] DROPPED                  see 6.1.6
 0x14     ``CAPTURED``  RO      0x0000_0000   [15:0] bursts accepted                     rx snapshot
 0x18     ``TRAINED``   RO      0x0000_0000   [15:0] solves ended with taps              sol snapshot
 0x1C     ``DROPPED``   RO      0x0000_0000   [15:0] bursts dropped                      rx snapshot
