@@ -46,8 +46,8 @@ South     ``clk_sol``      1      in   .         core clock, 900 MHz
 South     ``rst_sol_n``    1      in   async     clk_sol domain reset, active low
 South     ``scan_en``      1      in   static    scan shift enable, 0 in functional mode
 South     ``test_mode``    1      in   static    scan test mode, 0 in functional mode
-South     ``scan_in``      16     in   shift     scan chain inputs
-South     ``scan_out``     16     out  shift     scan chain outputs
+South     ``scan_in``      24     in   shift     scan chain inputs
+South     ``scan_out``     24     out  shift     scan chain outputs
 ========  ===============  =====  ===  ========  ==========================================
 
 The three clocks are mutually asynchronous. In functional mode ``scan_en`` and

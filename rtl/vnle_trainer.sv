@@ -27,8 +27,8 @@ module vnle_trainer #(
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   localparam int GROUPS = (LANES + 5) / 6;
