@@ -121,25 +121,34 @@ taken as U2.22. For a pivot at or above the smallest loading e lies in
 error. With delta the low 17 bits of m, the unit computes:
 
 * r0 = A - ((B delta) >> 18), about 14 correct bits,
-* t1 = (r0 r0) >> 8, t3 = 3 2^24 - ((m t1) >> 22),
+* t1 = (r0 r0) >> 8, t3 = (3 2^46 - m t1) >> 22,
 * r1 = (r0 t3) >> 17, one Newton step in U1.24,
 * rm = r1 >> 2, r = r1 >> (e - 1),
-* c = sign(h) ((abs(h) r) >> 22) with h = L(j,j-1).
+* c = (h r) >> 22 with h = L(j,j-1).
 
-The relative error of rm 2^-e is below 2^-21. The unit has one 26 by 26
-multiplier in two stages. Its stages are listed in the following table,
-counted from the cycle after the pivot reaches the accumulator.
+Every shift is a floor. The relative error of rm 2^-e is below 2^-21.
+The unit has one 26 by 27 multiplier in two stages. The first stage
+forms radix-4 Booth rows of the unsigned operand y and reduces them in
+a carry-save tree to two rows, and the second adds them. The operand
+registers are loaded by the stage that forms the next operand, so no
+select sits in front of the tree. For t3 the multiplicand is -m and
+3 2^46 enters the tree as one more row. B delta has its own Booth tree,
+and the subtraction from A follows its final add. The stages are listed
+in the following table, counted from the cycle after the pivot reaches
+the accumulator.
 
-=====  ============================================================
-Stage  Work
-=====  ============================================================
-0      leading one, normalize, table, pivot test
-1      interpolation r0
-2, 3   t1
-4, 5   t3
-6, 7   r1, rm, r, e (ready flag raised in stage 5)
-8, 9   c
-=====  ============================================================
+======  ============================================================
+Stage   Work
+======  ============================================================
+0       leading one, normalize, pivot test
+1       table
+2       B delta in carry-save form
+3       r0
+4, 5    t1
+6, 7    t3 (ready flag raised in stage 7)
+8, 9    r1, rm, r, e
+10, 11  c
+======  ============================================================
 
 The pivot test compares d with the loading shifted left by 21
 (half the loading in Q24.22).
@@ -150,10 +159,13 @@ The pivot test compares d with the loading shifted left by 21
 Every operation is issued to the four lanes at once. Lane m works on
 entry (i0+m, k) of a column, or on entry (j, i0+m) of a row in back
 substitution. Entry (i, k) is in bank (i + k) mod 8, so the four lanes
-always read four different banks. A lane has an a operand register, a
-multiplier in two stages (two half products, then their sum and the
-shift), a product register, an accumulator and its y registers. The b
-operand register is common to the four lanes. Lane m holds y(j) for
+always read four different banks. A lane has an a operand register, the
+radix-4 Booth digits of b, a multiplier in two stages, a product
+register, an accumulator and its y registers. The b operand is common
+to the four lanes, but every lane registers its own Booth digits of it,
+because one copy would drive the rows of all four lanes. The first
+multiplier stage reduces the 13 Booth rows to two rows in a carry-save
+tree. The second adds them and applies the shift. Lane m holds y(j) for
 j mod 4 = m.
 
 The operations are listed in the following table.
@@ -186,16 +198,21 @@ Cycle  Stage
 =====  ==================================================
 t-1    issue, scoreboard, bank read enable and address registers
 t      bank read
-t+1    read data, operand registers loaded at the end
-t+2    multiplier stage 1 (half products)
-t+3    multiplier stage 2, product register
+t+1    read data, operand registers and Booth digits loaded at the end
+t+2    multiplier stage 1 (Booth rows, carry-save tree)
+t+3    multiplier stage 2 (final add, shift), product register
 t+4    accumulator, y registers, bank write registers
 t+5    bank write
 =====  ==================================================
 
+The shift, accumulator, y register and write-data selects of a stage
+are decoded one cycle ahead and registered, so each wide select starts
+at a flip-flop.
+
 The read data is first selected between banks b and b+4 of each pair
 and then rotated to the lanes by the row and column of the operation.
-The write data is rotated the other way into the pair registers.
+The write data is rotated the other way into the pair registers,
+through an AND-OR of the four lanes with registered pair selects.
 
 A read of a row group waits while an operation that reads the banks in
 the four cycles before it, or in the cycle of its own issue, still has
@@ -223,10 +240,12 @@ without a gap.
 
 Step 0 is one INIT of the first diagonal group and the look-ahead INIT
 of column 1. Step 18 scales row 18 of column 17. The loop from one
-reciprocal to the next is 15 cycles: the first scaling group, FIN three
+reciprocal to the next is 17 cycles: the first scaling group, FIN three
 cycles later, its accumulator four cycles after that, the reciprocal
 stage 0 one cycle later, and the next scaling group, which is issued in
-stage 6 and reads the banks in stage 7.
+stage 8 and reads the banks in stage 9. The look-ahead hides most of
+this loop, so each reciprocal stage adds about three cycles to the
+solve.
 
 Back substitution runs one X operation per step j = 17 down to 0. X
 reads y(j), forms tap j from w(j) = r(j) y(j) in lane j mod 4 and
@@ -244,14 +263,14 @@ after the pivot test.
 =======================  ======  ===========
 Part                     Cycles  Issue slots
 =======================  ======  ===========
-Steps 0 to 3             70      60
+Steps 0 to 3             73      60
 Steps 4 to 14            341     337
-Steps 15 to 18           57      40
+Steps 15 to 18           59      40
 Back substitution        83      58
-Total, start to done     551     495
+Total, start to done     556     495
 =======================  ======  ===========
 
-The solve takes 551 clk_sol cycles against the 600 of the training
+The solve takes 556 clk_sol cycles against the 600 of the training
 budget (Architecture Plan, section 7). The solve makes 1,538 bank reads
 and 324 bank writes, with at most one read and one write per bank in
 any cycle. ``python3 model/solver.py --schedule`` prints the schedule
