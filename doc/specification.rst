@@ -1131,7 +1131,7 @@ reset_sol      28 us    0.5 s   sol reset in passes, capture, window 255 and sol
 reset_reg      18 us    0.3 s   reg reset in capture and training, a request in the first  DR-6
                                 cycle after the reset and one held across it, reset
                                 configuration reaches clk_rx
-reset_min      43 us    0.7 s   all resets at 160 ns from random traffic, together with    DR-7, R2-1
+reset_min      43 us    0.7 s   all resets at 50 ns  from random traffic, together with    DR-7, R2-1
                                 random starts and each alone
 sweep_sol      194 us   3.1 s   sol reset in each clk_sol cycle of the tap transfer and    DR-9, R2-1
                                 of the history handshake, and over the history release
@@ -1143,7 +1143,7 @@ sweep_reg      116 us   1.3 s   reg reset in each half clk_reg cycle of the conf
 =============  =======  ======  =========================================================  ==============
 
 Every reset pulse is the minimum length of the Interface Specification
-(160 ns) with all clocks running. The bench starts each run with 200 to 600 ns
+(50 ns) with all clocks running. The bench starts each run with 200 to 600 ns
 of random inputs, including random ``rx_burst`` and register requests, before
 all three resets.
 
