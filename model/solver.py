@@ -133,12 +133,11 @@ def rsqrt(d, h=0):
     e, m, a, b, delta = rsqrt_front(d)
     r0 = mask(a - ((b * delta) >> INTERP_SHIFT), 17)
     t1 = (r0 * r0) >> 8
-    t3 = mask((3 << 24) - ((m * t1) >> 22), 26)
+    t3 = mask(((3 << 46) - m * t1) >> 22, 26)
     r1 = mask((r0 * t3) >> 17, 26)
     rm = r1 >> 2
     r = mask(r1 >> (e - 1) if e >= 1 else r1 << 1, W - 1)
-    magnitude = mask((abs(h) * r) >> 22, W - 1)
-    c = -magnitude if h < 0 else magnitude
+    c = sext((h * r) >> 22, W)
     return {'rm': rm, 'e': e, 'r': r, 'c': c, 'r0': r0, 'r1': r1}
 
 
@@ -398,8 +397,8 @@ class Sequencer:
 # writes the banks in t+5. A trace line shows the op issued in its cycle
 # and the banks read by the op issued one cycle before.
 # The reciprocal square root starts the cycle after a pivot reaches the
-# accumulator: normalize and table (stage 0), interpolation (1), three
-# two-stage products (2..7), then c = h r (8, 9).
+# accumulator: normalize (stage 0), table (1), interpolation (2, 3),
+# three two-stage products (4..9), then c = h r (10, 11).
 
 class Lane:
     def __init__(self):
@@ -592,15 +591,15 @@ def solve(entries, loading, max_cycles=2000):
             if stage == 0:
                 pivots.append(sext(rs['d'], WORD))
                 abort = sext(rs['d'], WORD) < threshold
-            if stage == 5:
-                r_ready = True
             if stage == 7:
+                r_ready = True
+            if stage == 9:
                 rs_out = rsqrt(rs['d'])
                 r_file[rs['j']] = rs_out['r']
-            if stage == 9:
+            if stage == 11:
                 c_file[rs['j']] = rsqrt(rs['d'], h_reg)['c']
             rs['stage'] += 1
-            if rs['stage'] > 9:
+            if rs['stage'] > 11:
                 rs = None
         if pivot_now is not None:
             assert rs is None, 'pivot %d while the reciprocal is busy' % pivot_now

@@ -23,19 +23,19 @@ module vnle_rsqrt #(
   // ----------------------------------------------------------------------
   // Stage valids
   // ----------------------------------------------------------------------
-  logic [10:1] valid;
+  logic [12:1] valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid <= '0;
     end else begin
-      valid <= {valid[9:1], start};
+      valid <= {valid[11:1], start};
     end
   end
 
-  assign ready_soon = valid[5];
-  assign r_done     = valid[8];
-  assign c_done     = valid[10];
+  assign ready_soon = valid[7];
+  assign r_done     = valid[10];
+  assign c_done     = valid[12];
 
   // ----------------------------------------------------------------------
   // Normalize, d = m 4^e with m in [1, 4)
@@ -43,8 +43,6 @@ module vnle_rsqrt #(
   logic [5:0]  msb;
   logic [3:0]  exponent;
   logic [45:0] d_shifted;
-  logic [23:0] mantissa;
-  logic [26:0] entry;
 
   always_comb begin
     msb = 6'd0;
@@ -57,11 +55,25 @@ module vnle_rsqrt #(
 
   assign exponent  = (msb >= 6'd22) ? 4'((msb - 6'd22) >> 1) : 4'd0;
   assign d_shifted = d >> {exponent, 1'b0};
-  assign mantissa  = d_shifted[23:0];
+
+  logic [3:0]  e_stage;
+  logic [23:0] m_stage;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      e_stage <= exponent;
+      m_stage <= d_shifted[23:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Table
+  // ----------------------------------------------------------------------
+  logic [26:0] entry;
 
   // secant table over m in [1, 4), index m[23:17]
   always_comb begin
-    case (mantissa[23:17])
+    case (m_stage[23:17])
       7'd32 : entry = {16'd65533, 11'd2001};
       7'd33 : entry = {16'd64533, 11'd1912};
       7'd34 : entry = {16'd63577, 11'd1830};
@@ -162,91 +174,193 @@ module vnle_rsqrt #(
     endcase
   end
 
-  logic [3:0]  e_stage;
-  logic [23:0] m_stage;
   logic [15:0] table_a;
   logic [10:0] table_b;
   logic [16:0] delta;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      e_stage <= exponent;
-      m_stage <= mantissa;
+    if (valid[1]) begin
       table_a <= entry[26:11];
       table_b <= entry[10:0];
-      delta   <= mantissa[16:0];
+      delta   <= m_stage[16:0];
     end
   end
 
   // ----------------------------------------------------------------------
-  // Interpolation
+  // Carry-save compressor
   // ----------------------------------------------------------------------
-  logic [27:0] slope_term;
-  logic [16:0] r0;
+  localparam int P = 56;
 
-  assign slope_term = table_b * delta;
-
-  always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      r0 <= 17'(table_a - slope_term[27:18]);
-    end
-  end
+  function automatic logic [2*P-1:0] compress(input logic [P-1:0] x,
+                                              input logic [P-1:0] y,
+                                              input logic [P-1:0] z);
+    logic [P-1:0] sum;
+    logic [P-1:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
 
   // ----------------------------------------------------------------------
-  // Shared multiplier, two stages
+  // Interpolation, B delta in carry-save form, then r0
   // ----------------------------------------------------------------------
-  logic [25:0] x;
-  logic [25:0] y;
-  logic [38:0] partial_high;
-  logic [38:0] partial_low;
-  logic [51:0] sum;
-  logic [25:0] t1;
-  logic [25:0] t3;
-  logic [25:0] r1;
-  logic        h_negative;
-  logic [W-1:0] h_magnitude;
+  // Radix-4 Booth digits of B (unsigned, 6 digits) select multiples of
+  // delta. A negative digit complements its row and adds one at its weight.
+  logic [11:0]  b_pairs;
+  logic [P-1:0] slope_rows   [7];
+  logic [P-1:0] slope_level1 [5];
+  logic [P-1:0] slope_level2 [4];
+  logic [P-1:0] slope_level3 [3];
+  logic [P-1:0] slope_level4 [2];
+  logic [P-1:0] slope_sum;
+  logic [P-1:0] slope_carry;
 
-  assign h_magnitude = h[W-1] ? W'(-h) : h;
+  assign b_pairs = {table_b, 1'b0};
 
   always_comb begin
-    x = 26'(r0);
-    y = 26'(r0);
-    if (valid[4]) begin
-      x = 26'(m_stage);
-      y = t1;
-    end else if (valid[6]) begin
-      y = t3;
-    end else if (valid[8]) begin
-      x = 26'(h_magnitude);
-      y = 26'(r);
+    slope_rows[6] = '0;
+    for (int i = 0; i < 6; i++) begin
+      logic [2:0]  digit;
+      logic [18:0] multiple;
+      digit = (i == 5) ? {1'b0, b_pairs[11:10]} : b_pairs[2*i +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {2'b00, delta};
+        3'b011, 3'b100:                 multiple = {1'b0, delta, 1'b0};
+        default:                        multiple = '0;
+      endcase
+      slope_rows[i]      = (P'(multiple) ^ {P{digit[2]}}) << (2 * i);
+      slope_rows[6][2*i] = digit[2];
     end
+    {slope_level1[1], slope_level1[0]} = compress(slope_rows[0], slope_rows[1], slope_rows[2]);
+    {slope_level1[3], slope_level1[2]} = compress(slope_rows[3], slope_rows[4], slope_rows[5]);
+    slope_level1[4] = slope_rows[6];
+    {slope_level2[1], slope_level2[0]} = compress(slope_level1[0], slope_level1[1], slope_level1[2]);
+    slope_level2[2] = slope_level1[3];
+    slope_level2[3] = slope_level1[4];
+    {slope_level3[1], slope_level3[0]} = compress(slope_level2[0], slope_level2[1], slope_level2[2]);
+    slope_level3[2] = slope_level2[3];
+    {slope_level4[1], slope_level4[0]} = compress(slope_level3[0], slope_level3[1], slope_level3[2]);
   end
 
   always_ff @(posedge clk) begin
-    partial_high <= x * y[25:13];
-    partial_low  <= x * y[12:0];
+    if (valid[2]) begin
+      slope_sum   <= slope_level4[0];
+      slope_carry <= slope_level4[1];
+    end
   end
 
-  assign sum = {partial_high, 13'd0} + 52'(partial_low);
-  assign r1  = 26'(sum >> 17);
+  logic [27:0] slope_term;
+  logic [16:0] r0_next;
+  logic [16:0] r0;
+
+  assign slope_term = 28'(slope_sum + slope_carry);
+  assign r0_next    = 17'(table_a - slope_term[27:18]);
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
-      t1 <= 26'(sum >> 8);
+      r0 <= r0_next;
     end
-    if (valid[5]) begin
-      t3 <= 26'((52'd3 << 24) - (sum >> 22));
+  end
+
+  // ----------------------------------------------------------------------
+  // Shared multiplier, Booth rows and carry-save tree, then final add
+  // ----------------------------------------------------------------------
+  // The operand registers are loaded straight from the stage that forms
+  // the next operand, so no select sits in front of the tree. Stage 6
+  // multiplies by -m and adds 3 2^46 as an extra row, which gives
+  // 3 - m t1 without a subtractor after the final add.
+  logic signed [26:0] x;
+  logic [25:0]  y;
+  logic         add_three;
+  logic [27:0]  y_pairs;
+  logic [P-1:0] rows    [16];
+  logic [P-1:0] level1  [11];
+  logic [P-1:0] level2  [8];
+  logic [P-1:0] level3  [6];
+  logic [P-1:0] level4  [4];
+  logic [P-1:0] level5  [3];
+  logic [P-1:0] level6  [2];
+  logic [P-1:0] sum_row;
+  logic [P-1:0] carry_row;
+  logic [51:0]  sum;
+  logic [25:0]  t1_next;
+  logic [25:0]  t3_next;
+  logic [25:0]  r1;
+  logic [W-2:0] r_next;
+
+  assign y_pairs = {1'b0, y, 1'b0};
+
+  always_comb begin
+    rows[14] = '0;
+    rows[15] = add_three ? P'(3) << 46 : '0;
+    for (int i = 0; i < 14; i++) begin
+      logic [2:0]  digit;
+      logic [27:0] multiple;
+      digit = (i == 13) ? {1'b0, y_pairs[27:26]} : y_pairs[2*i +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {x[26], x};
+        3'b011, 3'b100:                 multiple = {x, 1'b0};
+        default:                        multiple = '0;
+      endcase
+      rows[i]       = (P'($signed(multiple)) ^ {P{digit[2]}}) << (2 * i);
+      rows[14][2*i] = digit[2];
     end
-    if (valid[7]) begin
+    for (int n = 0; n < 5; n++) begin
+      {level1[2*n+1], level1[2*n]} = compress(rows[3*n], rows[3*n+1], rows[3*n+2]);
+    end
+    level1[10] = rows[15];
+    for (int n = 0; n < 3; n++) begin
+      {level2[2*n+1], level2[2*n]} = compress(level1[3*n], level1[3*n+1], level1[3*n+2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int n = 0; n < 2; n++) begin
+      {level3[2*n+1], level3[2*n]} = compress(level2[3*n], level2[3*n+1], level2[3*n+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int n = 0; n < 2; n++) begin
+      {level4[2*n+1], level4[2*n]} = compress(level3[3*n], level3[3*n+1], level3[3*n+2]);
+    end
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_row   <= level6[0];
+    carry_row <= level6[1];
+  end
+
+  assign sum     = 52'(sum_row + carry_row);
+  assign t1_next = 26'(sum >> 8);
+  assign t3_next = sum[47:22];
+  assign r1      = 26'(sum >> 17);
+  assign r_next  = (e_stage >= 4'd1) ? (W-1)'(r1 >> (e_stage - 4'd1)) : (W-1)'(r1 << 1);
+
+  // operands of r0 r0 (stage 4), -m t1 (6), r0 t3 (8) and h r (10)
+  always_ff @(posedge clk) begin
+    if (valid[3] || valid[5] || valid[7] || valid[9]) begin
+      x <= 27'(r0_next) & {27{valid[3]}}
+         | -27'(m_stage) & {27{valid[5]}}
+         | 27'(r0) & {27{valid[7]}}
+         | 27'($signed(h)) & {27{valid[9]}};
+      y <= 26'(r0_next) & {26{valid[3]}}
+         | t1_next & {26{valid[5]}}
+         | t3_next & {26{valid[7]}}
+         | 26'(r_next) & {26{valid[9]}};
+    end
+    add_three <= valid[5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[9]) begin
       rm <= W'(r1 >> 2);
       e  <= e_stage;
-      r  <= (e_stage >= 4'd1) ? (W-1)'(r1 >> (e_stage - 4'd1)) : (W-1)'(r1 << 1);
+      r  <= r_next;
     end
-    if (valid[8]) begin
-      h_negative <= h[W-1];
-    end
-    if (valid[9]) begin
-      c <= h_negative ? -W'(sum[22+W-2:22]) : W'(sum[22+W-2:22]);
+    if (valid[11]) begin
+      c <= sum[22+W-1:22];
     end
   end
 

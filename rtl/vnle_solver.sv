@@ -39,12 +39,6 @@ module vnle_solver (
   localparam logic [2:0] K_X     = 3'd4;
   localparam logic [2:0] K_UPD   = 3'd5;
 
-  localparam logic [2:0] ALIGN_DOT   = 3'd0;
-  localparam logic [2:0] ALIGN_CHAIN = 3'd1;
-  localparam logic [2:0] ALIGN_UPD   = 3'd2;
-  localparam logic [2:0] ALIGN_SCALE = 3'd3;
-  localparam logic [2:0] ALIGN_WOP   = 3'd4;
-
   localparam logic [1:0] ACC_NONE = 2'd0;
   localparam logic [1:0] ACC_LOAD = 2'd1;
   localparam logic [1:0] ACC_SUB  = 2'd2;
@@ -472,108 +466,153 @@ module vnle_solver (
   // ----------------------------------------------------------------------
   // Product and accumulate stage controls
   // ----------------------------------------------------------------------
-  logic [2:0]  align       [4];
-  logic [1:0]  acc_op      [4];
-  logic        y_en        [4];
-  logic        y_capture   [4];
-  logic [2:0]  y_index     [4];
-  logic        w_en        [4];
-  logic [23:0] capture_bus;
+  // The controls of each stage are decoded one cycle ahead and registered,
+  // so the wide product, accumulator and write-data selects start from
+  // flip-flops.
+  logic [4:0]  align_next     [4];
+  logic [4:0]  align          [4];
+  logic [1:0]  acc_op_next    [4];
+  logic        y_en_next      [4];
+  logic        y_capture_next [4];
+  logic [2:0]  y_index_next   [4];
+  logic        w_en_next      [4];
   logic [4:0]  x_previous;
+  logic [1:0]  acc_op         [4];
+  logic        y_en           [4];
+  logic        y_capture      [4];
+  logic [2:0]  y_index        [4];
+  logic        w_en           [4];
+  logic        w_product;
+  logic [1:0]  capture_lane;
+  logic [23:0] capture_bus;
 
-  assign x_previous  = p_j[4] - 5'd1;
-  assign capture_bus = product[p_capture_lane[4]][34:11];
+  assign x_previous = p_j[3] - 5'd1;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      case (p_kind[3])
-        K_SCALE: align[m] = ALIGN_SCALE;
-        K_UPD:   align[m] = ALIGN_UPD;
-        K_X:     align[m] = (2'(m) == p_j[3][1:0]) ? ALIGN_WOP : ALIGN_CHAIN;
-        default: align[m] = ALIGN_DOT;
+      case (p_kind[2])
+        K_SCALE: align_next[m] = 5'b01000;
+        K_UPD:   align_next[m] = 5'b00100;
+        K_X:     align_next[m] = (2'(m) == p_j[2][1:0]) ? 5'b10000 : 5'b00010;
+        default: align_next[m] = 5'b00001;
       endcase
 
-      acc_op[m]  = ACC_NONE;
-      y_en[m]    = 1'b0;
-      y_capture[m] = 1'b0;
-      y_index[m] = 3'(p_col[4] >> 2);
-      w_en[m]    = p_valid[4] && p_write[4] && p_lanes[4][m] && !(p_kind[4] == K_FIN && m == 0);
-      if (p_valid[4]) begin
-        case (p_kind[4])
-          K_INIT: acc_op[m] = ACC_LOAD;
-          K_DOT:  acc_op[m] = ACC_SUB;
-          K_FIN:  acc_op[m] = ACC_SUB;
+      acc_op_next[m]    = ACC_NONE;
+      y_en_next[m]      = 1'b0;
+      y_capture_next[m] = 1'b0;
+      y_index_next[m]   = 3'(p_col[3] >> 2);
+      w_en_next[m]      = p_valid[3] && p_write[3] && p_lanes[3][m] && !(p_kind[3] == K_FIN && m == 0);
+      if (p_valid[3]) begin
+        case (p_kind[3])
+          K_INIT: acc_op_next[m] = ACC_LOAD;
+          K_DOT:  acc_op_next[m] = ACC_SUB;
+          K_FIN:  acc_op_next[m] = ACC_SUB;
           K_SCALE: begin
-            if (p_capture[4] && 2'(m) == p_col[4][1:0]) begin
-              y_en[m]      = 1'b1;
-              y_capture[m] = 1'b1;
+            if (p_capture[3] && 2'(m) == p_col[3][1:0]) begin
+              y_en_next[m]      = 1'b1;
+              y_capture_next[m] = 1'b1;
             end
           end
           K_X: begin
-            if (p_j[4] != 5'd0 && 2'(m) == x_previous[1:0]) begin
-              y_en[m]    = 1'b1;
-              y_index[m] = 3'(x_previous >> 2);
+            if (p_j[3] != 5'd0 && 2'(m) == x_previous[1:0]) begin
+              y_en_next[m]    = 1'b1;
+              y_index_next[m] = 3'(x_previous >> 2);
             end
           end
-          default: y_en[m] = p_lanes[4][m];
+          default: y_en_next[m] = p_lanes[3][m];
         endcase
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      align[m]     <= align_next[m];
+      y_capture[m] <= y_capture_next[m];
+      y_index[m]   <= y_index_next[m];
+    end
+    w_product    <= p_kind[3] == K_SCALE;
+    capture_lane <= p_capture_lane[3];
+    if (!rst_n || abort || start) begin
+      for (int m = 0; m < 4; m++) begin
+        acc_op[m] <= ACC_NONE;
+        y_en[m]   <= 1'b0;
+        w_en[m]   <= 1'b0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        acc_op[m] <= acc_op_next[m];
+        y_en[m]   <= y_en_next[m];
+        w_en[m]   <= w_en_next[m];
+      end
+    end
+  end
+
+  assign capture_bus = product[capture_lane][34:11];
+
   // ----------------------------------------------------------------------
   // Lanes
   // ----------------------------------------------------------------------
   logic [45:0] lane_wdata [4];
-  logic [2:0]  lane_wbank [4];
-  logic [4:0]  lane_waddr [4];
-  logic [W-1:0] b_operand;
-
-  always_ff @(posedge clk) begin
-    if (p_valid[1]) begin
-      b_operand <= b_next;
-    end
-  end
 
   for (genvar m = 0; m < 4; m++) begin : g_lane
     vnle_solver_mac #(.W(W), .Y_COUNT(m < 2 ? 5 : 4)) u_mac (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .load      (p_valid[1]),
-      .a_in      (a_next[m]),
-      .b         (b_operand),
-      .align     (align[m]),
-      .acc_op    (acc_op[m]),
-      .y_en      (y_en[m]),
-      .y_capture (y_capture[m]),
-      .y_index   (y_index[m]),
-      .capture   (capture_bus),
-      .w_product (p_kind[4] == K_SCALE),
-      .product   (product[m]),
-      .acc       (acc[m]),
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .load       (p_valid[1]),
+      .a_in       (a_next[m]),
+      .b_in       (b_next),
+      .align      (align[m]),
+      .acc_op     (acc_op[m]),
+      .y_en       (y_en[m]),
+      .y_capture  (y_capture[m]),
+      .y_index    (y_index[m]),
+      .capture    (capture_bus),
+      .w_product  (w_product),
+      .product    (product[m]),
+      .acc        (acc[m]),
       .write_data (lane_wdata[m]),
-      .y_all     (y_all[m][(m < 2 ? 5 : 4)*24-1:0])
+      .y_all      (y_all[m][(m < 2 ? 5 : 4)*24-1:0])
     );
 
     if (m >= 2) begin : g_short
       assign y_all[m][5*24-1:4*24] = '0;
     end
-
-    assign lane_wbank[m] = 3'(p_row[4] + 5'(m) + p_wcol[4]);
-    assign lane_waddr[m] = column_base(p_wcol[4]) + ((p_row[4] + 5'(m) - p_wcol[4]) >> 3);
   end
 
   // ----------------------------------------------------------------------
   // Bank writes
   // ----------------------------------------------------------------------
   // Banks b and b+4 share one address and data register, as for reads.
+  // Lane m writes pair (row + col + m) mod 4. The pair selects of the
+  // data are decoded one cycle ahead, so the write word is an AND-OR of
+  // the four lanes.
+  logic [2:0]  lane_wbank       [4];
+  logic [4:0]  lane_waddr       [4];
+  logic [2:0]  select_bank      [4];
+  logic [3:0]  pair_select_next [4];
+  logic [3:0]  pair_select      [4];
   logic [7:0]  write_next;
-  logic [4:0]  write_addr [4];
-  logic [45:0] write_word [4];
+  logic [4:0]  write_addr       [4];
+  logic [45:0] write_word       [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      pair_select_next[q] = '0;
+    end
+    for (int m = 0; m < 4; m++) begin
+      select_bank[m] = 3'(p_row[3] + 5'(m) + p_wcol[3]);
+      if (w_en_next[m]) begin
+        pair_select_next[select_bank[m][1:0]][m] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     write_next = '0;
     for (int m = 0; m < 4; m++) begin
+      lane_wbank[m] = 3'(p_row[4] + 5'(m) + p_wcol[4]);
+      lane_waddr[m] = column_base(p_wcol[4]) + ((p_row[4] + 5'(m) - p_wcol[4]) >> 3);
       if (w_en[m]) begin
         write_next[lane_wbank[m]] = 1'b1;
       end
@@ -586,10 +625,18 @@ module vnle_solver (
     end else begin
       bank_wen <= write_next;
     end
+    for (int q = 0; q < 4; q++) begin
+      pair_select[q] <= pair_select_next[q];
+      if (pair_select[q] != 4'd0) begin
+        write_word[q] <= lane_wdata[0] & {46{pair_select[q][0]}}
+                       | lane_wdata[1] & {46{pair_select[q][1]}}
+                       | lane_wdata[2] & {46{pair_select[q][2]}}
+                       | lane_wdata[3] & {46{pair_select[q][3]}};
+      end
+    end
     for (int m = 0; m < 4; m++) begin
       if (w_en[m]) begin
         write_addr[lane_wbank[m][1:0]] <= lane_waddr[m];
-        write_word[lane_wbank[m][1:0]] <= lane_wdata[m];
       end
     end
   end
@@ -803,14 +850,26 @@ module vnle_solver (
   // ----------------------------------------------------------------------
   // Result
   // ----------------------------------------------------------------------
-  // Each tap is rounded as its w leaves the product register of the X op,
-  // so one rounder serves all 18 taps. The tap register therefore fills
-  // during back substitution and is complete from the done pulse on.
+  // Each tap is taken from the product register of its X op and rounded
+  // one cycle later, so one rounder serves all 18 taps. The tap register
+  // therefore fills during back substitution and is complete from the
+  // done pulse on.
   logic [23:0] w_value;
+  logic [4:0]  tap_index;
+  logic        tap_write;
   logic [24:0] half_up;
   logic [11:0] rounded;
 
-  assign w_value = product[p_j[4][1:0]][34:11];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_write <= 1'b0;
+    end else begin
+      tap_write <= p_valid[4] && p_kind[4] == K_X;
+    end
+    w_value   <= product[p_j[4][1:0]][34:11];
+    tap_index <= p_j[4];
+  end
+
   assign half_up = 25'($signed(w_value) + 25'sd1) >>> 1;
 
   always_comb begin
@@ -824,8 +883,14 @@ module vnle_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (p_valid[4] && p_kind[4] == K_X) begin
-      taps[p_j[4]*12 +: 12] <= rounded;
+    if (tap_write) begin
+      // A compare per tap: Yosys with read_slang lost the writes of an indexed
+      // part-select with a computed base here (taps 1 to 17 stayed 0).
+      for (int n = 0; n < 18; n++) begin
+        if (tap_index == 5'(n)) begin
+          taps[n*12 +: 12] <= rounded;
+        end
+      end
     end
   end
 

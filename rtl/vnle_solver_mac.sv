@@ -12,12 +12,12 @@ module vnle_solver_mac #(
   // operand latch
   input  logic                     load,
   input  logic [W-1:0]             a_in,
-  input  logic signed [W-1:0]      b,
+  input  logic [W-1:0]             b_in,
 
-  // product stage
-  input  logic [2:0]               align,
+  // product stage, one-hot shift select
+  input  logic [4:0]               align,
 
-  // accumulate stage
+  // accumulate stage, all from flip-flops
   input  logic [1:0]               acc_op,
   input  logic                     y_en,
   input  logic                     y_capture,
@@ -31,60 +31,110 @@ module vnle_solver_mac #(
   output logic [Y_COUNT*24-1:0]    y_all
 );
 
-  localparam int HALF = W / 2;
+  localparam int P      = 2 * W;
+  localparam int DIGITS = W / 2;
 
   localparam logic [1:0] ACC_LOAD = 2'd1;
   localparam logic [1:0] ACC_SUB  = 2'd2;
 
   // ----------------------------------------------------------------------
-  // Operand, b is shared by the four lanes
+  // Operands, b as radix-4 Booth digits
   // ----------------------------------------------------------------------
+  // Every lane keeps its own copy of the b digits, because b is common to
+  // the four lanes and one copy would fan out to all their rows.
   logic signed [W-1:0] a;
+  logic [W:0]          b_pairs;
+  logic [DIGITS-1:0]   digit_one;
+  logic [DIGITS-1:0]   digit_two;
+  logic [DIGITS-1:0]   digit_negative;
+
+  assign b_pairs = {b_in, 1'b0};
 
   always_ff @(posedge clk) begin
     if (load) begin
       a <= a_in;
+      for (int i = 0; i < DIGITS; i++) begin
+        digit_one[i]      <= b_pairs[2*i] ^ b_pairs[2*i+1];
+        digit_two[i]      <= (b_pairs[2*i+2] != b_pairs[2*i+1]) && (b_pairs[2*i+1] == b_pairs[2*i]);
+        digit_negative[i] <= b_pairs[2*i+2] && !(b_pairs[2*i+1] && b_pairs[2*i]);
+      end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Multiplier stage 1, two half products
+  // Multiplier stage 1, Booth rows and carry-save tree
   // ----------------------------------------------------------------------
-  logic signed [W+HALF-1:0] partial_high;
-  logic signed [W+HALF:0]   partial_low;
-  logic signed [HALF:0]     b_low;
+  function automatic logic [2*P-1:0] compress(input logic [P-1:0] x,
+                                              input logic [P-1:0] y,
+                                              input logic [P-1:0] z);
+    logic [P-1:0] sum;
+    logic [P-1:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
 
-  assign b_low = {1'b0, b[HALF-1:0]};
+  logic [P-1:0] rows   [DIGITS+1];
+  logic [P-1:0] level1 [9];
+  logic [P-1:0] level2 [6];
+  logic [P-1:0] level3 [4];
+  logic [P-1:0] level4 [3];
+  logic [P-1:0] level5 [2];
 
-  always_ff @(posedge clk) begin
-    partial_high <= a * $signed(b[W-1:HALF]);
-    partial_low  <= a * b_low;
-  end
-
-  // ----------------------------------------------------------------------
-  // Multiplier stage 2, sum and alignment
-  // ----------------------------------------------------------------------
-  logic signed [2*W-1:0] high_wide;
-  logic signed [2*W-1:0] low_wide;
-  logic signed [2*W-1:0] full;
-  logic signed [2*W-1:0] shifted;
-
-  assign high_wide = partial_high;
-  assign low_wide  = partial_low;
-  assign full      = (high_wide <<< HALF) + low_wide;
-
+  // A negative digit complements its row, and the +1 of the negation goes
+  // into the last row at the digit's weight.
   always_comb begin
-    case (align)
-      3'd1:    shifted = full >>> 3;
-      3'd2:    shifted = full >>> 6;
-      3'd3:    shifted = full >>> 10;
-      3'd4:    shifted = full >>> 14;
-      default: shifted = full;
-    endcase
+    rows[DIGITS] = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [W:0] multiple;
+      multiple = {a[W-1], a} & {(W+1){digit_one[i]}}
+               | {a, 1'b0} & {(W+1){digit_two[i]}};
+      rows[i]           = (P'($signed(multiple)) ^ {P{digit_negative[i]}}) << (2 * i);
+      rows[DIGITS][2*i] = digit_negative[i];
+    end
   end
 
+  // 13 rows to 2
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      {level1[2*n+1], level1[2*n]} = compress(rows[3*n], rows[3*n+1], rows[3*n+2]);
+    end
+    level1[8] = rows[12];
+    for (int n = 0; n < 3; n++) begin
+      {level2[2*n+1], level2[2*n]} = compress(level1[3*n], level1[3*n+1], level1[3*n+2]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      {level3[2*n+1], level3[2*n]} = compress(level2[3*n], level2[3*n+1], level2[3*n+2]);
+    end
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  end
+
+  logic [P-1:0] sum_row;
+  logic [P-1:0] carry_row;
+
   always_ff @(posedge clk) begin
-    product <= shifted[45:0];
+    sum_row   <= level5[0];
+    carry_row <= level5[1];
+  end
+
+  // ----------------------------------------------------------------------
+  // Multiplier stage 2, final add and alignment
+  // ----------------------------------------------------------------------
+  logic signed [P-1:0] full;
+  logic [45:0]         shifted;
+
+  assign full = sum_row + carry_row;
+
+  assign shifted = 46'(full)        & {46{align[0]}}
+                 | 46'(full >>> 3)  & {46{align[1]}}
+                 | 46'(full >>> 6)  & {46{align[2]}}
+                 | 46'(full >>> 10) & {46{align[3]}}
+                 | 46'(full >>> 14) & {46{align[4]}};
+
+  always_ff @(posedge clk) begin
+    product <= shifted;
   end
 
   // ----------------------------------------------------------------------
