@@ -1145,7 +1145,11 @@ sweep_reg      116 us   1.3 s   reg reset in each half clk_reg cycle of the conf
 Every reset pulse is the minimum length of the Interface Specification
 (50 ns) with all clocks running. The bench starts each run with 200 to 600 ns
 of random inputs, including random ``rx_burst`` and register requests, before
-all three resets.
+all three resets. In reset_min the random traffic runs while a model burst
+holds the history, so every random strobe is dropped, and each reset lands in
+that burst's passes. Resets of clk_sol, alone or together with the others,
+must abort the training with no strobe, and resets of clk_rx or clk_reg alone
+must let it finish with the model's taps.
 
 13.4 Figures
 ------------
