@@ -1,0 +1,161 @@
+# ======================================================================
+# Makefile  Build, flow and checks of the trainer block
+# ======================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+NUM_CORES   ?= 8
+RTL_FILES   ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FLOW_DIR    ?= $(CURDIR)/build/flow
+
+.PHONY: all
+all: place
+
+# ======================================================================
+# Physical flow
+# ======================================================================
+# Each stage runs when the content of its inputs changes. A stage's hash
+# stamp folds in the previous stage's, and scripts/stamp.sh rewrites a
+# stamp only when its hash changes, so restored build folders are kept.
+
+ifndef FLOW_HOME
+  $(error FLOW_HOME is not set)
+endif
+
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+RESULTS       := $(FLOW_DIR)/results/asap7/vnle_trainer/base
+STAMPS        := $(FLOW_DIR)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(FLOW_DIR) \
+         NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
+
+SYNTH_INPUTS     := $(DESIGN_CONFIG) constraints/func.sdc $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
+                    flow/pdn.tcl flow/check_supply.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
+CTS_INPUTS       := flow/post_cts.tcl
+ROUTE_INPUTS     :=
+FINAL_INPUTS     := flow/upper_metal_rc.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------
+$(STAMPS)/synth.hash: FORCE
+	scripts/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	scripts/stamp.sh $@ $< $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	scripts/stamp.sh $@ $< $(PLACE_INPUTS)
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	scripts/stamp.sh $@ $< $(CTS_INPUTS)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	scripts/stamp.sh $@ $< $(ROUTE_INPUTS)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	scripts/stamp.sh $@ $< $(FINAL_INPUTS)
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# The placed database is checked for unmatched constraints, unconstrained
+# endpoints, illegal macros and unconnected supplies.
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-final
+	touch $@
+
+.PHONY: synth floorplan place cts route final
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+# ======================================================================
+# Floorplan and scan check
+# ======================================================================
+CHECK_DB ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(CHECK_DB)
+
+# The damaged copy must fail, and for each of the faults it carries.
+check-floorplan-bad: place
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	     CHECK_DB=$(CHECK_DB) CHECK_CASE=$(CURDIR)/tests/cases/floorplan_bad.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; \
+	fi
+	for fault in 'orientation of' 'bit order of rx_data' 'scan_out\[3\] is on the north edge'; do \
+	  grep -q "FAIL.*$$fault" $(FLOW_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "check-floorplan-bad: every fault detected"
+
+# ======================================================================
+# Housekeeping
+# ======================================================================
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ======================================================================
+# Model, unit benches and sign-off groups
+# ======================================================================
+SIGNOFF_CONFIG := signoff/vnle_trainer.toml
+SIGNOFF_CORES  ?= 8
+
+.PHONY: model units bench mutants coverage early ci
+model:
+	python3 model/solver.py --schedule
+
+units:
+	tests/solver/run.sh
+	tests/capture/run.sh verilator
+	tests/engine/run.sh
+	tests/infra/run.sh verilator
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+ci: model bench mutants place check-floorplan check-floorplan-bad early

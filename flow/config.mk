@@ -1,0 +1,106 @@
+# ======================================================================
+# config.mk  Flow settings of the trainer block
+# ======================================================================
+
+export PROJECT_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS    := $(PROJECT_ROOT)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = vnle_trainer
+export DESIGN_NICKNAME  = vnle_trainer
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+RTL_FILES              ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
+
+# ORFS unsets SDC_FILE after synthesis, so the later hooks read it under this name.
+export FLOW_SDC           = $(SDC_FILE)
+
+# The flow times func with scan_en and test_mode free, so that shift paths get hold repair.
+export SDC_SCAN_FREE      = 1
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+MACRO_NAMES             = fakeregfile_128x64 fakeregfile_32x46
+MACRO_LIBS              = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+
+# The regfile macros ship no layout.
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, hence override.
+# DFFHQx4 has no scan twin, so flops stay DFFHQN and are swapped for SDFH.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The planned core was 106 um by 159 um. The first full placement held
+# 13,160 um2 at 78%, so the core keeps 1.5:1 and grows to bring the placed
+# design near 53%. Regions and pins stretch with it.
+CORE_WIDTH                 ?= 132.0
+CORE_HEIGHT                ?= 198.0
+CORE_MARGIN                 = 1.08
+CORE_EDGES                  = $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_MARGIN) + $(CORE_WIDTH), $(CORE_MARGIN) + $(CORE_HEIGHT) }')
+DIE_EDGES                   = $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN) + $(CORE_WIDTH), 2 * $(CORE_MARGIN) + $(CORE_HEIGHT) }')
+
+export CORE_AREA           = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_EDGES)
+export DIE_AREA            = 0 0 $(DIE_EDGES)
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supply.tcl
+
+# Chains per clock domain, numbered in this order from scan_in[0]
+export SCAN_CHAINS            = clk_rx 6 clk_sol 17 clk_reg 1
+export SCAN_CHAIN_MAX         = 500
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
