@@ -6,7 +6,8 @@
 Run 01: First Full Synthesis and Placement
 ==========================================
 
-The first run took the complete RTL (24 lanes, the first solver) through
+The first run took the complete RTL (24 lanes, the solver of commit a3a99b7,
+and the correlation engine that commit 287d44c added) through
 synthesis, floorplan and global placement on the planned 106 um by 159 um
 core, with 4 threads. It decided the lane count, the scan port width and the
 core size, and failed at scan stitching.
