@@ -11,10 +11,10 @@ lists the stage reached and the main figures at that stage, at the SS corner.
 Slack is in ps. Area is the standard-cell and macro area that the flow
 reports. DRC and overflow are given once routing is run.
 
-=====  ======  ==============  ========  ==========  =========  ========  ===  =============  ==========================
-Run    Commit  Stage           WNS       TNS         Hold       Overflow  DRC  Area (um2)     Decided
-=====  ======  ==============  ========  ==========  =========  ========  ===  =============  ==========================
-01     a3a99b7 global place    .         .           .          .         .    13,159 (78%)   LANES 24, 24 scan ports,
-                                                                                              core 132 x 198 um
-02     4903dd5 detailed place  -240      -80,154     -12        .         .    13,269 (51%)   solver pipelining
-=====  ======  ==============  ========  ==========  =========  ========  ===  =============  ==========================
+=====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
+Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  Area (um2)     Decided
+=====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
+01     a3a99b7  global place    .         .           .          .         .    13,159 (78%)   LANES 24, 24 scan ports,
+                                                                                               core 132 x 198 um
+02     4903dd5  detailed place  -240      -80,154     -12        .         .    13,269 (51%)   solver pipelining
+=====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
