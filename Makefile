@@ -19,8 +19,9 @@ all: place
 # stamp folds in the previous stage's, and scripts/stamp.sh rewrites a
 # stamp only when its hash changes, so restored build folders are kept.
 
+# FLOW_HOME comes from the environment, and only the flow targets need it.
 ifndef FLOW_HOME
-  $(error FLOW_HOME is not set)
+  FLOW_HOME = $(error FLOW_HOME is not set)
 endif
 
 DESIGN_CONFIG := $(CURDIR)/flow/config.mk
