@@ -61,10 +61,11 @@ export ABC_AREA           = 0
 # Floorplan
 # ----------------------------------------------------------------------
 # The planned core was 106 um by 159 um. The first full placement held
-# 13,160 um2 at 78%, so the core keeps 1.5:1 and grows to bring the placed
-# design near 53%. Regions and pins stretch with it.
-CORE_WIDTH                 ?= 132.0
-CORE_HEIGHT                ?= 198.0
+# 13,160 um2 at 78%, and the pipelined solver's placement 12,415 um2, so
+# the core keeps 1.5:1 and grows to put the placed design near 52%, with
+# the clock tree and repair still to come. Regions and pins stretch with it.
+CORE_WIDTH                 ?= 126.0
+CORE_HEIGHT                ?= 189.0
 CORE_MARGIN                 = 1.08
 CORE_EDGES                  = $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_MARGIN) + $(CORE_WIDTH), $(CORE_MARGIN) + $(CORE_HEIGHT) }')
 DIE_EDGES                   = $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN) + $(CORE_WIDTH), 2 * $(CORE_MARGIN) + $(CORE_HEIGHT) }')

@@ -17,4 +17,7 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 01     a3a99b7  global place    .         .           .          .         .    13,159 (78%)   LANES 24, 24 scan ports,
                                                                                                core 132 x 198 um
 02     4903dd5  detailed place  -240      -80,154     -12        .         .    13,269 (51%)   solver pipelining
+03     ec70bd0  detailed place  +7        0           -10        .         .    12,415 (48%)   placed timing met
+                                                                                               core 126 x 189 um
+03     ec70bd0  stock CTS       -81       -2,100      .          .         .    .              own clock tree needed
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
