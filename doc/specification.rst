@@ -921,12 +921,46 @@ Margin                                  19
 Total                                   2,688
 ======================================  ==============
 
-.. budget figures
+The measured split at 24 lanes is listed below. The first two rows come from
+the correlation engine's unit testbench and the solver model, the third from
+the tap port's unit testbench, and the total from the top-level testbench's
+workload run on the RTL.
+
+==========================================  ==============
+Step                                        clk_sol cycles
+==========================================  ==============
+``full`` seen to ``solver_start``           2,063
+Solve, start to done                        556
+Tap handshake, done to strobe sampled       at most 5
+Total, last window written to strobe        2,624
+==========================================  ==============
+
+The total leaves 64 cycles of the 2,688-cycle budget.
 
 8. Size
 =======
 
-.. size figures
+The planned size was about 51,000 cells at 24 lanes. The flow's synthesis of
+the full design gives 80,330 cells and 11,406 um2 (run 03), so the lane
+count stays at 24, the smallest that keeps eight passes. The counts of the
+units synthesised alone, with the methods noted, are listed below. They do not
+add up exactly to the flat count, which merges and restructures logic across
+units.
+
+==============================  ========  ==========================================
+Unit                            Plan      Synthesised alone
+==============================  ========  ==========================================
+Capture                         6,500     5,670 (flip-flops with output inverters)
+Regressor and repeaters         1,800     2,806 (speed mapping)
+Lanes (24)                      20,400    24 x 1,095 (speed mapping)
+Pass control and bank write     1,500     2,641 (speed mapping)
+Solver                          19,500    42,772 (speed mapping)
+==============================  ========  ==========================================
+
+The solver is the main excess. Its four 24 by 24 multipliers, the
+reciprocal square root with its own multiplier and the pipeline registers
+that 900 MHz needs take about twice the planned cells. The core was grown
+with the area so that utilization stays near 53%: it is 126 um by 189 um.
 
 9. Scheduled Clock Offsets
 ==========================
@@ -967,10 +1001,14 @@ area.
 10. Floorplan
 =============
 
-The core is 106 um by 159 um (1.5:1, long north to south). At 53% utilization
-it holds about 7,550 um2 of standard cells beside the 1,380 um2 of the ten
-macros (two 8.36 x 33.6 um history macros and eight 6.08 x 16.8 um banks).
-Coordinates are from the south-west corner of the core.
+The core was planned at 106 um by 159 um (1.5:1, long north to south), where
+53% utilization gives about 7,550 um2 of standard cells beside the 1,380 um2
+of the ten macros (two 8.36 x 33.6 um history macros and eight 6.08 x 16.8 um
+banks). The first full placement held 13,160 um2 there (78%). The core keeps
+its aspect and is 126 um by 189 um (23,814 um2), where the 12,415 um2 that the
+pipelined design occupies at placement fill 52%, before the clock tree and
+repair. The regions below are given on the planned core, in um from its
+south-west corner, and the flow stretches them with the core.
 
 ===============  ============  ==========  ========================================
 Region           x (um)        y (um)      Contents
