@@ -1086,7 +1086,9 @@ constant     258    .       every sample -32             .          .      .
 
 The fullscale preamble clips 12% of its samples at -32, so the saturated
 square is exercised. The constant preamble gives a correlation matrix of rank
-one.
+one. In case rsqrt_rows the loading places pivots 2 and 10 in rows 119 and 64
+of the reciprocal square root table. The slope of each of these rows has a
+Booth digit of -1 at weight 4, and the model's taps depend on that digit.
 
 The cases are listed below. LOADING is the value written, and the register
 keeps at least 64.
@@ -1109,6 +1111,7 @@ mild_p50       mild       1       50     0x0C35  64        minimum LOADING
 mild_p20       mild       1       20     0x0C35  2000      workload
 mild_zero      mild       1       31     0       1024      zero seed
 constant       constant   1       0      0x7FFF  0         rank-deficient matrix
+rsqrt_rows     fullscale  1       33     0x2D41  260       reciprocal table rows
 =============  =========  ======  =====  ======  ========  ========================
 
 The bench drives inputs 0.3 ns after a clk_rx edge and 2 ns after a clk_reg
@@ -1159,8 +1162,8 @@ registers      22 us    0.4 s   reset values, fields, LOADING minimum, unlisted 
                                 unaligned addresses, ERRORS W1C, strobe during capture,
                                 write during capture, burst at the edge after a write,
                                 loads in flight, HISTORY_FULL during training
-singular       14 us    0.2 s   rank-deficient matrix at minimum LOADING, then a normal    DR-13
-                                burst
+singular       18 us    0.2 s   rank-deficient matrix at minimum LOADING, then a normal    DR-13
+                                burst and the rsqrt_rows case
 reset_rx       23 us    0.4 s   rx reset in mid-capture and mid-training, strobes in and   DR-6, DR-8,
                                 after the reset ignored or dropped, programmed             DR-14
                                 configuration after the reset
@@ -1247,3 +1250,25 @@ never fell below LOADING. No preamble was found that produces
 ``ERRORS.SINGULAR``, so the singular run checks that a rank-deficient matrix
 trains to the model's taps with the bit clear, and the path that stops a solve
 is not reached by the bench.
+
+13.7 Surviving Mutants
+----------------------
+
+Six mutants of the sign-off draw survive the bench, and by the reasons below
+none of them changes a port. The SINGULAR compare in the register block
+(``singular_changed``) acts only when the singular count moves, which needs a
+solve to stop on a small pivot, and section 13.6 explains why the ports cannot
+cause that. The solver and lane clock gates held open (``solver_gate_enable``
+and ``lane_enable``) only cost power, because every solver and lane register
+that reaches an output loads only with a valid, last or done flag of its own
+pipeline, and those pipelines are empty whenever the gates close. After the
+last column of a run the column counter of the pass control's result walk
+(``column``) can keep counting while nothing is written, and the solver's
+``pend_count`` can take one more step in the first cycle of a clk_sol reset.
+Both are loaded again at the next start of the passes or of the solve, before
+they are used. ``rx_snap_ack_previous`` without its reset differs only if the
+synchronized snapshot acknowledge is still high when clk_reg leaves reset. The
+acknowledge falls within three clk_reg cycles of the reset's start, and a
+50 ns reset holds the domain for at least seven, so no legal reset shows it.
+A seventh survivor, the -1 Booth digit at weight 4 of the reciprocal square
+root slope, is caught by the rsqrt_rows case.

@@ -77,6 +77,8 @@ CASES = [
     ('mild_p20',    'mild',      1,      20,    SEED_C,  2000),
     ('mild_zero',   'mild',      1,      31,    0,       1024),
     ('constant',    'constant',  1,      0,     SEED_A,  0),
+    # loading 260 puts pivots 2 and 10 in reciprocal table rows 119 and 64
+    ('rsqrt_rows',  'fullscale', 1,      33,    SEED_B,  260),
 ]
 
 
