@@ -20,4 +20,5 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 03     ec70bd0  detailed place  +7        0           -10        .         .    12,415 (48%)   placed timing met
                                                                                                core 126 x 189 um
 03     ec70bd0  stock CTS       -81       -2,100      .          .         .    .              own clock tree needed
+04     ec70bd0  detailed place  +3        0           -12        .         .    12,387 (52%)   reference placement
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

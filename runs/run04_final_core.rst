@@ -1,0 +1,47 @@
+.. ======================================================================
+.. run04_final_core.rst  Placement on the 126 x 189 um core
+.. ======================================================================
+
+====================================
+Run 04: Placement on the Final Core
+====================================
+
+Run 04 took the RTL of commit ec70bd0 (the same as run 03) through synthesis
+and placement on the 126 um by 189 um core, with 6 threads. It is the
+reference placement of this RTL.
+
+1. Figures
+==========
+
+From ``3_detailed_place.rpt``, at the SS corner with ideal clocks, the 5%
+derates and the specification's uncertainties::
+
+    wns max 0.00      tns max 0.00      worst slack max 2.54
+    clk_rx period_min = 865.18     clk_sol period_min = 1108.46
+
+Setup is met in every clock. The worst hold misses, 9 ps and 12 ps, are on the
+data pins of a history macro and a bank before the clock tree, which is where
+the early clock offsets K1 to K4 are meant to act.
+
+The floorplan and scan check passed all 71 items, among them::
+
+    PASS utilization: 52.0% of a 126.0 x 189.0 um core, target 53% within 4 points
+    PASS chains: 10125 scan flip-flops, 0 on no chain
+
+and its damaged case failed as it must (``make check-floorplan-bad``: every
+fault detected). The 24 chains hold 200 (clk_reg) to 437 flip-flops.
+
+2. Placement
+============
+
+``run04/placement_units.png`` shows the registers coloured by unit as in
+run 02. The solver fills the east half between and around the bank columns,
+the lanes and the regressor the west half around the history, and the
+capture registers the west and east edges of the south half, next to the
+sample pins.
+
+3. Not run
+==========
+
+The clock tree, routing and the full sign-off run were not made on this
+placement. Run 03 shows what the stock tree gives on the same RTL.

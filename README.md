@@ -9,7 +9,7 @@ the equalizer. The 384-bit sample bus passes through with a fixed latency of 5 c
 request/acknowledge port on clk_reg (100 MHz) sets stride, phase, seed and loading. Ten kit
 register-file macros hold the window history (2) and the correlation banks (8).
 
-![Placement of run 03, registers coloured by unit](runs/run03/placement_units.png)
+![Placement of run 04, registers coloured by unit](runs/run04/placement_units.png)
 
 The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS
 and the full sign-off run are still to come.
@@ -25,13 +25,13 @@ corner with ideal clocks.
 | Solve, start to done | 600 cycles planned | 556 | `make model`, commit ec70bd0 |
 | Pass-through latency | exactly 5 clk_rx cycles | 5 in every cycle of every run | bench, always-on check |
 | Size | about 51,000 cells (bar: 1.5 x 102,000) | 80,330 after synthesis | run 03, commit ec70bd0 |
-| clk_sol placed WNS | about -55 ps or better | 0 (period_min 1,104 ps of 1,111) | run 03 |
-| clk_rx placed WNS | about -64 ps or better | 0 (period_min 878 ps of 1,286) | run 03 |
-| Utilization | 53% | 47.5% placed on a 132 x 198 um core; core since cut to 126 x 189 um | run 03 |
-| Scan chains | under 500 flip-flops, one domain each | 24 chains, 418 to 422 (200 in clk_reg) | run 02 |
+| clk_sol placed WNS | about -55 ps or better | 0 (worst slack +2.5 ps, period_min 1,108 ps) | run 04, commit ec70bd0 |
+| clk_rx placed WNS | about -64 ps or better | 0 (period_min 865 ps of 1,286) | run 04 |
+| Utilization, outline | 53%, about 1.5:1 | 52.0% placed on a 126 x 189 um core | run 04, floorplan check |
+| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 437, 10,125 flip-flops | run 04 |
 | Insertion delay, skew, offsets K1 to K5 | 350 ps, 80 ps, 15 ps | stock tree only: 470 ps, 320 ps; offsets not built | run 03 |
 | Hold buffers, SLVT share, IR drop | 8%, 25%, 3% | not measured | |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | pass, 7 survivors listed; pass | `signoff run --only mutants,coverage`, commit 3299466 |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 17 of 20, 6 survivors listed; coverage passes | `signoff run --only mutants`, `--only coverage` |
 | Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench pass; early run passes; the rest not run | `make bench`, `make early` |
 
 ## What is closed and what is open
