@@ -40,6 +40,13 @@ the lanes and the regressor the west half around the history, and the
 capture registers the west and east edges of the south half, next to the
 sample pins.
 
+``signoff run --early`` on this placed database passed lock, placement
+(taps), constrained, exceptions and sdc in both modes::
+
+    PASS  constrained  19 of 19 items passed, 102 s
+    PASS  exceptions   3 of 3 items passed, 103 s
+    PASS  sdc          22 of 22 items passed, 103 s
+
 3. Not run
 ==========
 
