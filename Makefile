@@ -136,7 +136,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/vnle_trainer.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: model units bench mutants coverage early ci
+.PHONY: model units xprop bench mutants coverage early ci
 model:
 	python3 model/solver.py --schedule
 
@@ -145,6 +145,10 @@ units:
 	tests/capture/run.sh verilator
 	tests/engine/run.sh
 	tests/infra/run.sh verilator
+
+# No control output unknown after reset, four-state (Icarus)
+xprop:
+	tests/xprop/run.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
@@ -159,4 +163,4 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
-ci: model bench mutants place check-floorplan check-floorplan-bad early
+ci: model xprop bench mutants place check-floorplan check-floorplan-bad early

@@ -30,6 +30,7 @@ corner with ideal clocks.
 | Utilization, outline | 53%, about 1.5:1 | 52.0% placed on a 126 x 189 um core | run 04, floorplan check |
 | Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 437, 10,125 flip-flops | run 04 |
 | Insertion delay, skew, offsets K1 to K5 | 350 ps, 80 ps, 15 ps | stock tree only: 470 ps, 320 ps; offsets not built | run 03 |
+| No control output unknown after reset | four-state simulation | passes on the RTL; not yet run on a netlist | `make xprop` |
 | Hold buffers, SLVT share, IR drop | 8%, 25%, 3% | not measured | |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 17 of 20, 6 survivors listed; coverage passes | `signoff run --only mutants`, `--only coverage` |
 | Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench pass; early run passes; the rest not run | `make bench`, `make early` |
@@ -55,7 +56,7 @@ signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_H
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the solver schedule check, the bench
+The test command is `make ci`, which `.ci/run` calls. It runs the solver schedule check, the four-state check, the bench
 and mutants through `signoff run --only`, the flow through placement with its own checks, the
 floorplan and scan check (and its failure on a damaged case), and `signoff run --early` on the placed
 database.
@@ -64,6 +65,7 @@ database.
 |---|---|
 | `make model` | solver schedule report; fails over 600 cycles or on a bank conflict |
 | `make units` | the unit benches of solver, capture, correlation engine and infrastructure |
+| `make xprop` | four-state Icarus simulation of the RTL: no control output unknown after reset, and a failure without reset |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, redone when their inputs' content changes |
