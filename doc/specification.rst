@@ -1323,10 +1323,13 @@ to the workload's power.
 ========
 
 Every flip-flop except those of the reset synchronizers is on a scan chain.
-Chains do not cross clock domains, so no lockup latches are needed. The
-planned split is 5 chains in clk_rx, 10 in clk_sol and 1 in clk_reg, each under
-500 flip-flops. Flip-flops are swapped for SDFH cells and stitched by placement
-in the flow. ``scan_en`` opens every clock gate and ``test_mode`` bypasses the
+Chains do not cross clock domains, so no lockup latches are needed. The plan
+had 16 chains. The design has 10,125 scan flip-flops, 2,511 in clk_rx,
+7,414 in clk_sol and 200 in clk_reg, so under the 500-flop limit the scan
+port is 24 chains wide: chains 0 to 5 in clk_rx, 6 to 22 in clk_sol and 23 in
+clk_reg. Flip-flops are swapped for SDFH cells after the floorplan and
+stitched by placement after global placement. Chains hold 200 to 437
+flip-flops (run 04). ``scan_en`` opens every clock gate and ``test_mode`` bypasses the
 reset synchronizers.
 
 13. Testbench
