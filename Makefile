@@ -136,7 +136,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/vnle_trainer.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: model units xprop bench mutants coverage early ci
+.PHONY: model units xprop scan-flush bench mutants coverage early ci
 model:
 	python3 model/solver.py --schedule
 
@@ -149,6 +149,10 @@ units:
 # No control output unknown after reset, four-state (Icarus)
 xprop:
 	tests/xprop/run.sh
+
+# Pattern flush through every chain of the placed netlist, and a cut copy
+scan-flush: place
+	tests/scan/run.sh $(RESULTS) $(FLOW_DIR)/reports/asap7/vnle_trainer/base
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench

@@ -52,3 +52,19 @@ sample pins.
 
 The clock tree, routing and the full sign-off run were not made on this
 placement. Run 03 shows what the stock tree gives on the same RTL.
+
+4. Scan flush
+=============
+
+``make scan-flush`` wrote the netlist of this placed database and shifted a
+600-bit pseudo-random pattern through all 24 chains in Icarus, with the
+kit's RVT cell models standing in for the LVT and SLVT cells of the same
+function (the kit ships Verilog models of its RVT cells only)::
+
+    SCAN PASS: 24 chains flushed
+
+Each chain's output equalled its input delayed by the chain length that the
+stitching reported. A copy with the scan input of one lane accumulator
+register tied to 0 failed, as it must, but in 15 chains rather than the one
+that holds the cut register. Why one cut reaches other chains is not yet
+explained and stays open.
