@@ -28,7 +28,7 @@ corner with ideal clocks.
 | clk_sol placed WNS | about -55 ps or better | 0 (worst slack +2.5 ps, period_min 1,108 ps) | run 04, commit ec70bd0 |
 | clk_rx placed WNS | about -64 ps or better | 0 (period_min 865 ps of 1,286) | run 04 |
 | Utilization, outline | 53%, about 1.5:1 | 52.0% placed on a 126 x 189 um core | run 04, floorplan check |
-| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 437, 10,125 flip-flops | run 04 |
+| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 437, 10,125 flip-flops; a pattern flushes through all 24 | run 04, `make scan-flush` |
 | Insertion delay, skew, offsets K1 to K5 | 350 ps, 80 ps, 15 ps | stock tree only: 470 ps, 320 ps; offsets not built | run 03 |
 | No control output unknown after reset | four-state simulation | passes on the RTL; not yet run on a netlist | `make xprop` |
 | Hold buffers, SLVT share, IR drop | 8%, 25%, 3% | not measured | |
@@ -71,5 +71,6 @@ database.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, redone when their inputs' content changes |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail |
 
 `NUM_CORES` (default 8) sets the flow's threads. Results go to `build/`.
