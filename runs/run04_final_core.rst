@@ -66,5 +66,22 @@ function (the kit ships Verilog models of its RVT cells only)::
 Each chain's output equalled its input delayed by the chain length that the
 stitching reported. A copy with the scan input of one lane accumulator
 register tied to 0 failed, as it must, but in 15 chains rather than the one
-that holds the cut register. Why one cut reaches other chains is not yet
-explained and stays open.
+that holds the cut register.
+
+The cause was found in the testbench, and the netlist and stitching are
+correct. The mismatch counter of each chain was declared with an initializer
+inside the loop of the static initial block, so Icarus ran the initializer
+once only (``warning: Static variable initialization requires explicit
+lifetime in this context``). Every chain after the cut one inherited its
+count, which is why chains 9 to 23 all showed 289 of 600 bits. The cut is on
+the scan input of ``g_lane[0].u_lane.accumulator[0]``, the 15th of the 436
+flip-flops of chain 9. Traced back from each ``scan_out`` through the repair
+buffers, every chain reaches its own ``scan_in`` with the length that the
+stitching reported. The counter is now cleared by assignment, and ``run.sh``
+traces the cut flip-flop to its ``scan_in`` port and fails unless exactly
+that chain fails. ``make scan-flush`` on the same database then gave::
+
+    SCAN PASS: 24 chains flushed
+    scan: cut the scan input of \g_lane[0].u_lane.accumulator[0]$_DFF_P_ in chain 9
+    SCAN FAIL: chain 9 of 436 flip-flops: 289 of 600 bits differ
+    scan: exactly chain 9 fails in the cut copy, as it must

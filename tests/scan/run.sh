@@ -39,18 +39,69 @@ simulate() {
   iverilog -g2012 -o "$out/$name" -s scan_flush_tb "$root/tests/scan/scan_flush_tb.sv" \
     "$netlist" $models > "$out/$name.compile.log" 2>&1 || { tail -20 "$out/$name.compile.log"; return 2; }
   vvp -n "$out/$name" $lengths > "$out/$name.log" 2>&1 || true
-  grep '^SCAN' "$out/$name.log" | head -5
+  grep '^SCAN' "$out/$name.log" | head -5 || true
 }
 
 simulate "$out/placed_rvt.v" flush
 grep -q '^SCAN PASS' "$out/flush.log" || { echo "scan: a chain does not flush"; exit 1; }
 
 # A copy with one scan input cut must fail
-awk 'done == 0 && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1 } { print }' \
-  "$out/placed_rvt.v" > "$out/cut_rvt.v"
-simulate "$out/cut_rvt.v" cut
-if ! grep -q '^SCAN FAIL: chain' "$out/cut.log"; then
-  echo "scan: the cut chain was not found"
+rm -f "$out/cut_flop.txt"
+awk -v cut="$out/cut_flop.txt" '
+  $1 ~ /_ASAP7_75t_R$/ { cell = $1; name = $2 }
+  done == 0 && /\.SI\(/ {
+    sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")
+    done = 1
+    if (cell ~ /^SDFH/) print name > cut
+  }
+  { print }' "$out/placed_rvt.v" > "$out/cut_rvt.v"
+cut_flop=$(cat "$out/cut_flop.txt" 2>/dev/null || true)
+if [ -z "$cut_flop" ]; then
+  echo "scan: the first scan input of the netlist is not on a scan flip-flop"
   exit 1
 fi
-echo "scan: the cut chain is found, as it must be"
+
+# Chain of the cut flip-flop, traced back through the repair buffers to its port
+cut_chain=$(awk -v start="${cut_flop//\\/}" '
+  function pin(text, name,   value) {
+    if (!match(text, "\\." name "\\([^)]*\\)")) return ""
+    value = substr(text, RSTART + length(name) + 2, RLENGTH - length(name) - 3)
+    gsub(/[ \\]/, "", value)
+    return value
+  }
+  /^ *assign / { lhs = $2; rhs = $4; sub(/;$/, "", rhs); gsub(/\\/, "", lhs); gsub(/\\/, "", rhs); alias[lhs] = rhs }
+  $1 ~ /^(SDFH|BUF|INV)[A-Za-z0-9]*_ASAP7_75t_R$/ { cell = $1; name = $2; gsub(/\\/, "", name); text = ""; inside = 1 }
+  inside {
+    text = text $0
+    if ($0 ~ /;[ \t]*$/) {
+      inside = 0
+      if (cell ~ /^SDFH/) { driver[pin(text, "QN")] = name; input_of[name] = pin(text, "SI") }
+      else                { driver[pin(text, "Y")]  = name; input_of[name] = pin(text, "A") }
+    }
+  }
+  END {
+    net = input_of[start]
+    for (steps = 0; steps < 1000; steps++) {
+      if (net in alias) net = alias[net]
+      else if (net in driver) net = input_of[driver[net]]
+      else break
+    }
+    if (net ~ /^scan_in\[[0-9]+\]$/) print substr(net, 9, length(net) - 9)
+  }' "$out/placed_rvt.v")
+if [ -z "$cut_chain" ]; then
+  echo "scan: no scan_in port found behind $cut_flop"
+  exit 1
+fi
+echo "scan: cut the scan input of $cut_flop in chain $cut_chain"
+
+simulate "$out/cut_rvt.v" cut
+failed=$(sed -n 's/^SCAN FAIL: chain \([0-9]*\) .*/\1/p' "$out/cut.log" | tr '\n' ' ')
+if awk '/^SCAN FAIL/ && !/^SCAN FAIL: chain [0-9]+ of/ { found = 1 } END { exit !found }' "$out/cut.log"; then
+  echo "scan: the cut copy fails for a reason other than a chain mismatch"
+  exit 1
+fi
+if [ "$failed" != "$cut_chain " ]; then
+  echo "scan: the cut is in chain $cut_chain, but the failing chains are: ${failed:-none}"
+  exit 1
+fi
+echo "scan: exactly chain $cut_chain fails in the cut copy, as it must"

@@ -61,7 +61,6 @@ module scan_flush_tb;
     logic [23:0] polarity;
     logic [23:0] stream [PATTERN + MAX_LEN];
     logic [23:0] sent   [PATTERN + MAX_LEN];
-    int          first  [CHAINS];
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
@@ -90,7 +89,11 @@ module scan_flush_tb;
 
     // Each chain's output must be its input delayed by its length
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int mismatches = 0;
+      int mismatches;
+
+      // Cleared by assignment, because an initializer in this static block
+      // runs once only and every later chain would inherit the count.
+      mismatches = 0;
       for (int cycle = 0; cycle < PATTERN; cycle++) begin
         logic out_bit;
         out_bit = stream[cycle + expected[chain]][chain] ^ polarity[chain];
