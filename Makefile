@@ -167,4 +167,4 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
-ci: model xprop bench mutants place check-floorplan check-floorplan-bad early
+ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad early
