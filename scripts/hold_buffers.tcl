@@ -1,0 +1,178 @@
+# ======================================================================
+# hold_buffers.tcl  Hold-buffer area and worst hold slack
+# ======================================================================
+
+proc fail {reason} {
+  puts "FAIL hold_buffers: $reason"
+  exit 1
+}
+
+foreach name {DB CORNER FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "environment variable $name is not set"
+  }
+}
+set corner $::env(CORNER)
+set root   [file dirname [file dirname [file normalize [info script]]]]
+if {$corner ni {slow fast}} {
+  fail "CORNER is '$corner', want slow or fast"
+}
+if {![file readable $::env(DB)]} {
+  fail "cannot read $::env(DB)"
+}
+
+# ----------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------
+# The platform's slow and fast lists for the L, R and SL threshold tags.
+# The regfile macros have only a typical view, used at both corners.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process     [dict get {slow SS fast FF} $corner]
+set libraries   {}
+foreach tag {L R SL} {
+  foreach pattern {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                   SEQ_%sVT_%s_nldm_220123.lib SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+    lappend libraries $library_dir/asap7sc7p5t_[format $pattern $tag $process]
+  }
+}
+lappend libraries $library_dir/fakeregfile_128x64.lib $library_dir/fakeregfile_32x46.lib
+
+# The kit's SIMPLE libraries carry timing groups on output ports.
+suppress_message STA 1212
+foreach library $libraries {
+  if {![file readable $library]} {
+    fail "missing library $library"
+  }
+  if {[catch {read_liberty $library} message]} {
+    fail "cannot read $library: $message"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Database, parasitics and constraints
+# ----------------------------------------------------------------------
+if {[catch {read_db $::env(DB)} message]} {
+  fail "cannot read $::env(DB): $message"
+}
+
+# A damaged copy for the test of this script
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  if {[catch {source $::env(CASE)} message]} {
+    fail "cannot apply $::env(CASE): $message"
+  }
+}
+
+proc load_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file readable $::env(SPEF)]} {
+      fail "cannot read $::env(SPEF)"
+    }
+    if {[catch {read_spef $::env(SPEF)} message]} {
+      fail "cannot read $::env(SPEF): $message"
+    }
+
+    # A SPEF of another netlist reads without error but annotates little.
+    # Only the drivers of unloaded nets are expected to stay bare.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+      fail "no annotation report for $::env(SPEF)"
+    }
+    set nets [llength [[ord::get_db_block] getNets]]
+    if {$bare > 0.02 * $nets} {
+      fail "$::env(SPEF) leaves $bare drivers of $nets nets unannotated"
+    }
+    return "extracted, [file tail $::env(SPEF)]"
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  return "ESTIMATED from placement (no SPEF given)"
+}
+load_parasitics
+
+# The port budgets in the constraints are placed from the mean clock
+# arrival, so parasitics come first. They are loaded again afterwards,
+# because OpenSTA times a port load set after them wrongly until then.
+unset -nocomplain ::env(SDC_SCAN_FREE)
+set ::clock_tree_built 1
+cd $root
+if {[catch {read_sdc constraints/func.sdc} message]} {
+  fail "cannot read constraints/func.sdc: $message"
+}
+set_propagated_clock [all_clocks]
+set parasitics [load_parasitics]
+
+# ----------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------
+# repair_timing -hold names each buffer it inserts "hold" and a number
+# (RSZ-0032 in the flow log counts exactly these), and resizing keeps the
+# name. Fill and decap cells (LEF class CORE SPACER) and macros are not
+# counted in the cell area.
+set block    [ord::get_db_block]
+set micron   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set buffers  0
+set hold     0.0
+set cells    0.0
+set masters  [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set area  [expr {[$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+  set cells [expr {$cells + $area}]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr buffers
+    set hold [expr {$hold + $area}]
+    dict incr masters [$master getName]
+  }
+}
+if {$cells <= 0.0} {
+  fail "no standard cells in $::env(DB)"
+}
+set share [expr {100.0 * $hold / $cells}]
+
+# ----------------------------------------------------------------------
+# Hold slack, func mode
+# ----------------------------------------------------------------------
+sta::find_timing -full_update
+# The path end is read before any other search, which would free it.
+set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+if {$worst eq ""} {
+  fail "no hold path is timed"
+}
+set endpoint   [get_full_name [get_property $worst endpoint]]
+set slack      [expr {[sta::worst_slack -min] / [sta::time_sta_ui 1e-12]}]
+set violations [sta::endpoint_violation_count min]
+
+puts ""
+puts "Hold buffers of [file tail $::env(DB)], corner $corner, mode func"
+puts "Parasitics: $parasitics"
+puts ""
+puts [format "%-28s %12s" "hold buffers" $buffers]
+puts [format "%-28s %12.2f um2" "hold-buffer area" $hold]
+puts [format "%-28s %12.2f um2" "standard-cell area" $cells]
+puts [format "%-28s %12.2f %%   (limit under 8%%)" "hold-buffer share" $share]
+puts [format "%-28s %12.1f ps  (%s)" "worst hold slack" $slack $endpoint]
+puts [format "%-28s %12d" "hold violations" $violations]
+puts ""
+dict for {name count} [lsort -stride 2 -index 0 $masters] {
+  puts [format "  %-26s %12d" $name $count]
+}
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+# The share is only final once hold is met, so a violation fails too.
+set failures {}
+if {$share >= 8.0} {
+  lappend failures [format "hold buffers %.2f%% of the cell area" $share]
+}
+if {$slack < 0.0} {
+  lappend failures [format "worst hold slack %.1f ps at %s, %d endpoints" $slack $endpoint $violations]
+}
+puts ""
+if {[llength $failures]} {
+  fail [join $failures ", "]
+}
+puts "PASS hold_buffers"
