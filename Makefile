@@ -36,8 +36,8 @@ SYNTH_INPUTS     := $(DESIGN_CONFIG) constraints/func.sdc $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
                     flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
-CTS_INPUTS       := flow/post_cts.tcl
-ROUTE_INPUTS     :=
+CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_INPUTS     := flow/route.mk flow/fastroute.tcl
 FINAL_INPUTS     := flow/upper_metal_rc.tcl
 
 .PHONY: FORCE
@@ -168,3 +168,48 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
 ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad early
+
+# ======================================================================
+# Full sign-off and the project's own target scripts
+# ======================================================================
+# signoff exits 0 on OPEN (every miss listed in signoff/pending) and 1 on
+# FAIL. The target scripts run on the final database with the parasitics
+# that the sign-off run extracted, one corner and mode a session.
+SIGNOFF_OUT  ?= build/signoff
+MEASURE_DIR  ?= build/measure
+FINAL_DB     := $(RESULTS)/6_final.odb
+OPENROAD_RUN := openroad -exit -no_splash -threads 4
+
+.PHONY: signoff-run measure signoff
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+measure:
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	for corner in SS:slow FF:fast; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$${corner%%:*}.spef; \
+	  for mode in func shift; do \
+	    DB=$(FINAL_DB) SPEF=$$spef CORNER=$${corner#*:} MODE=$$mode OUT=$(MEASURE_DIR)/offsets_$${corner#*:}_$$mode.csv \
+	      $(OPENROAD_RUN) scripts/clock_report.tcl > $(MEASURE_DIR)/clock_$${corner#*:}_$$mode.log 2>&1 || status=1; \
+	    tail -1 $(MEASURE_DIR)/clock_$${corner#*:}_$$mode.log; \
+	  done; \
+	  DB=$(FINAL_DB) SPEF=$$spef CORNER=$${corner#*:} \
+	    $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(MEASURE_DIR)/hold_$${corner#*:}.log 2>&1 || status=1; \
+	  tail -1 $(MEASURE_DIR)/hold_$${corner#*:}.log; \
+	done; \
+	for script in cell_mix outline; do \
+	  DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/$$script.tcl > $(MEASURE_DIR)/$$script.log 2>&1 || status=1; \
+	  tail -1 $(MEASURE_DIR)/$$script.log; \
+	done; \
+	exit $$status
+
+# Everything from a clean checkout to GDS, the sign-off run, then the
+# project's scripts; every step runs even when an earlier one fails.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	exit $$status

@@ -9,9 +9,9 @@ vnle_trainer: Design Review Results
 The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run
-that covers it. Findings DR-1 to DR-14 come from the first review of the plan
-and R2-1 to R2-4 from a second one. A finding whose cover is not yet in place
-says so.
+that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
+R2-1 to R2-4 from a second one, and R3-1 from the clock tree runs. A finding
+whose cover is not yet in place says so.
 
 1. Findings
 ===========
@@ -76,8 +76,14 @@ R2-2   serious   Quadratic term scale and tap binary       Specified: floor of t
 R2-3   serious   Seed position and PRBS polynomial were    PRBS-15, seed at symbol 0 of the burst    Bench run strides: stride 1 and 3 at phase 0
                  open, so software and block could         word, reference of window n at symbol 64  and 63 against the model.
                  disagree by the phase.                    x stride x n + phase.
-R2-4   minor     Input hold padding for 385 clk_rx inputs  First stage clocked from the first        Not covered yet: the clock tree is not built
-                 takes most of the 8% hold-buffer          branch of the tree and placed at the      and the hold-buffer area is not measured.
-                 allowance.                                west edge.
+R2-4   minor     Input hold padding for 385 clk_rx inputs  None needed: the port budgets count from  Hold-buffer area and worst hold slack at
+                 takes most of the 8% hold-buffer          the mean register arrival, so the first   each corner (scripts/hold_buffers.tcl),
+                 allowance.                                stage stays on the balanced tree.         run 05.
+R3-1   serious   A scheduled offset is made of cell        Offsets are built against the slow        Offset table at both corners
+                 delays and shrinks with them at the fast  corner. K2 and K3 miss the tolerance at   (scripts/clock_report.tcl), run 05; the
+                 corner (ratio about 0.72), so -100 ps at  the fast corner and stay listed.          miss is listed in the README.
+                 SS reads about -72 ps at FF, outside the
+                 15 ps tolerance. No build meets -100 +-
+                 15 ps at both corners.
 =====  ========  ========================================  ========================================  ============================================
 

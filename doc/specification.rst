@@ -1268,17 +1268,41 @@ The tree is built for a mean insertion delay of at most 270 ps with LVT or
 SLVT clock buffers and clock wiring on M5 and M6. The latest group, K5 with
 its 15 ps tolerance, then stays under 320 ps against the 350 ps limit.
 
-The minimum input delay of the sample bus is 0 ps against the mean arrival
-at the capture registers. With a 270 ps insertion delay, new ``rx_data``
-can therefore reach a first-stage register up to 270 ps before the clock
-edge that must still capture the old word, at the fast corner with the
-8 ps hold uncertainty. Padding each of the 385 inputs for that would cost
-about 13 small buffers a bit, some 5,000 cells and 370 um2, most of the hold
-buffer allowance of 8% of cell area. The first pass-through stage and the
-capture registers that sample ``rx_burst`` are therefore placed at the west
-edge and clocked from the first branch of the clk_rx tree. How much padding
-remains is measured after the clock tree and recorded with the hold-buffer
-area.
+9.1 Tree Construction
+---------------------
+
+The tree is built in three steps, all by query on the placed database.
+
+1. Before CTS, the clock pins of the ten regfile macros are disconnected, so
+   that the tree builder does not put them on a macro tree of their own. The
+   tree is sized with the M5 wire resistance (19 ohm/um) instead of the
+   platform's average of 51 ohm/um, from SLVT BUFx12 and BUFx16f buffers in
+   clusters of up to 30 registers and 50 um.
+2. After CTS, leaf nets whose registers arrive more than 25 ps before the
+   domain's median leaf get a buffer at their driver. The gated lane and
+   solver branches are balanced this way against the free branches.
+3. Each macro clock pin gets a branch of its own from the free tree net that
+   arrives closest before its target less a branch delay of 70 ps. A launch
+   buffer at that net's driver keeps the long branch off the registers'
+   leaves, and buffers at the pin add delay until the pin arrives within
+   6 ps of its target. A branch that lands late moves its launch buffer to
+   an earlier tree net. The product registers get one buffer on each of
+   their leaf nets, and a second layer while their mean offset stays short.
+
+Targets are set at the slow corner, against the late arrivals. A scheduled
+offset is made of cell delays, so at the fast corner it shrinks with them, by
+a factor of about 0.72 (design review R3-1). An offset of -100 ps at the
+slow corner therefore reads about -72 ps at the fast corner, outside the
+15 ps tolerance. The offsets of 40 ps stay inside it at both corners.
+
+9.2 Input Hold
+--------------
+
+The port budgets count from the mean register arrival of each domain, so an
+input with a minimum delay of 0 ps reaches a first-stage register at about
+the time of its clock edge. Hold at the ports then needs only the margin of
+the register's hold time and the 8 ps uncertainty, and the first stage is
+left on the balanced tree with the other port registers.
 
 10. Floorplan
 =============

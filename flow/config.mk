@@ -93,15 +93,9 @@ export SCAN_CHAINS            = clk_rx 6 clk_sol 17 clk_reg 1
 export SCAN_CHAIN_MAX         = 500
 
 # ----------------------------------------------------------------------
-# Clock tree
+# Later stages
 # ----------------------------------------------------------------------
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
-
-# ----------------------------------------------------------------------
-# Routing and reports
-# ----------------------------------------------------------------------
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/upper_metal_rc.tcl
+# Clock tree and routing settings live in files of their own, so that a
+# change there reruns only the stages that read them.
+include $(FLOW_SCRIPTS)/clock.mk
+include $(FLOW_SCRIPTS)/route.mk
