@@ -38,7 +38,6 @@ FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
 CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/route.mk flow/fastroute.tcl
-ECO_INPUTS       := flow/eco.tcl
 FINAL_INPUTS     := flow/upper_metal_rc.tcl
 
 .PHONY: FORCE
@@ -62,10 +61,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	scripts/stamp.sh $@ $< $(ROUTE_INPUTS)
 
-$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	scripts/stamp.sh $@ $< $(ECO_INPUTS)
-
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	scripts/stamp.sh $@ $< $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------
@@ -94,23 +90,17 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# Last fixes on the routed database, written over 5_route.odb
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
-
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-final
 	$(ORFS) do-gds
 	touch $@
 
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan place cts route final
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
-eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # ======================================================================

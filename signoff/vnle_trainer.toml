@@ -117,3 +117,18 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_sol_n", "rst_rx_n", "rst_reg_n"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every domain reset directly and holds it inactive while the chains shift"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]",
+          "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "the widest register (LOADING) has 22 bits, so read data bits 31 to 22 are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register (LOADING) has 22 bits, so write data bits 31 to 22 are ignored"
