@@ -177,13 +177,14 @@ ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad
 # FAIL. The target scripts run on the final database with the parasitics
 # that the sign-off run extracted, one corner and mode a session.
 SIGNOFF_OUT  ?= build/signoff
+SIGNOFF_ARGS ?=
 MEASURE_DIR  ?= build/measure
 FINAL_DB     := $(RESULTS)/6_final.odb
 OPENROAD_RUN := openroad -exit -no_splash -threads 4
 
 .PHONY: signoff-run measure signoff
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 measure:
 	mkdir -p $(MEASURE_DIR)
@@ -209,7 +210,7 @@ measure:
 # project's scripts; every step runs even when an earlier one fails.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \

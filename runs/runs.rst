@@ -21,4 +21,6 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                core 126 x 189 um
 03     ec70bd0  stock CTS       -81       -2,100      .          .         .    .              own clock tree needed
 04     ec70bd0  detailed place  +3        0           -12        .         .    12,387 (52%)   reference placement
+05     ec70bd0  detailed route  -1.2      -2.2        -0.7       0         222  11,462 (54%)   own SLVT tree and offsets
+                                                                                               first full sign-off run
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
