@@ -53,7 +53,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Synthesis
 # ----------------------------------------------------------------------
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+
+# No FSM recoding, so that every register keeps its RTL name and encoding
+# for the register correspondence with the RTL (the lane selects were
+# recoded one-hot).
+export SYNTH_ARGS         = -noabc -nofsm
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 

@@ -320,7 +320,7 @@ module vnle_pass_ctrl #(
   logic [QUAD_BITS-1:0] residue_quad [4];
   logic [23:0]          residue_data [4];
   logic [1:0]           rotation;
-  logic [23:0]          class_data   [4];
+  logic [3:0][23:0]     class_data;
 
   for (genvar p = 0; p < 4; p++) begin : g_residue
     for (genvar g = 0; g < QUADS; g++) begin : g_quad

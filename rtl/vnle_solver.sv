@@ -230,21 +230,23 @@ module vnle_solver (
   // ----------------------------------------------------------------------
   // Op pipeline, stage n holds the op that read the banks n cycles ago
   // ----------------------------------------------------------------------
-  logic       p_valid        [0:4];
-  logic [2:0] p_kind         [0:4];
-  logic [4:0] p_row          [0:4];
-  logic [4:0] p_col          [0:4];
-  logic [4:0] p_wcol         [0:4];
-  logic [4:0] p_k            [0:4];
-  logic [4:0] p_j            [0:4];
-  logic [3:0] p_lanes        [0:4];
-  logic       p_write        [0:4];
-  logic       p_diag         [0:4];
-  logic       p_pivot        [0:4];
-  logic       p_first        [0:4];
-  logic       p_pivot_row    [0:4];
-  logic       p_capture      [0:4];
-  logic [1:0] p_capture_lane [0:4];
+  // Register arrays of this module are packed, so that Yosys keeps them
+  // as named flip-flops instead of inferring memories.
+  logic [4:0]      p_valid;
+  logic [4:0][2:0] p_kind;
+  logic [4:0][4:0] p_row;
+  logic [4:0][4:0] p_col;
+  logic [4:0][4:0] p_wcol;
+  logic [4:0][4:0] p_k;
+  logic [4:0][4:0] p_j;
+  logic [4:0][3:0] p_lanes;
+  logic [4:0]      p_write;
+  logic [4:0]      p_diag;
+  logic [4:0]      p_pivot;
+  logic [4:0]      p_first;
+  logic [4:0]      p_pivot_row;
+  logic [4:0]      p_capture;
+  logic [4:0][1:0] p_capture_lane;
 
   // ----------------------------------------------------------------------
   // Scoreboard
@@ -291,8 +293,8 @@ module vnle_solver (
 
   // Banks b and b+4 share one address register, because the four lanes
   // always read four consecutive banks and so never both of a pair.
-  logic [7:0] read_next;
-  logic [4:0] read_addr [4];
+  logic [7:0]      read_next;
+  logic [3:0][4:0] read_addr;
 
   always_comb begin
     read_next = '0;
@@ -310,8 +312,10 @@ module vnle_solver (
       bank_ren <= read_next;
     end
     for (int m = 0; m < 4; m++) begin
-      if (lane_read[m]) begin
-        read_addr[lane_bank[m][1:0]] <= lane_addr[m];
+      for (int q = 0; q < 4; q++) begin
+        if (lane_read[m] && lane_bank[m][1:0] == 2'(q)) begin
+          read_addr[q] <= lane_addr[m];
+        end
       end
     end
   end
@@ -378,17 +382,17 @@ module vnle_solver (
   // ----------------------------------------------------------------------
   // Operand latch
   // ----------------------------------------------------------------------
-  logic [W-1:0]  pivot_row   [17];
-  logic [W-2:0]  r_file      [18];
-  logic [W-1:0]  c_file      [18];
-  logic [W-1:0]  w_hold;
-  logic [45:0]   lane_data   [4];
-  logic [45:0]   product     [4];
-  logic [W-1:0]  a_next      [4];
-  logic [W-1:0]  b_next;
-  logic [W-1:0]  y_bus;
-  logic [5*24-1:0] y_all     [4];
-  logic [23:0]   y_value     [18];
+  logic [16:0][W-1:0] pivot_row;
+  logic [17:0][W-2:0] r_file;
+  logic [17:0][W-1:0] c_file;
+  logic [W-1:0]       w_hold;
+  logic [45:0]        lane_data [4];
+  logic [45:0]        product   [4];
+  logic [W-1:0]       a_next    [4];
+  logic [W-1:0]       b_next;
+  logic [W-1:0]       y_bus;
+  logic [5*24-1:0]    y_all     [4];
+  logic [23:0]        y_value   [18];
 
   always_comb begin
     for (int n = 0; n < 18; n++) begin
@@ -442,24 +446,39 @@ module vnle_solver (
     end
   end
 
+  // Words are written by compare, because read_slang has lost indexed
+  // writes with a computed base (see the tap register).
+  logic       pivot_dot;
+  logic       pivot_fin;
+  logic [4:0] pivot_fin_index;
+
+  assign pivot_dot       = p_valid[1] && p_kind[1] == K_DOT && p_pivot_row[1];
+  assign pivot_fin       = p_valid[1] && p_kind[1] == K_FIN;
+  assign pivot_fin_index = p_j[1] - 5'd1;
+
   always_ff @(posedge clk) begin
-    if (p_valid[1]) begin
-      if (p_kind[1] == K_DOT && p_pivot_row[1]) begin
-        pivot_row[p_k[1]] <= b_next;
+    for (int n = 0; n < 17; n++) begin
+      if (pivot_dot && p_k[1] == 5'(n)) begin
+        pivot_row[n] <= b_next;
       end
-      if (p_kind[1] == K_FIN) begin
-        pivot_row[p_j[1] - 5'd1] <= b_next;
-        pivot_neighbour          <= b_next;
-      end
-      if (p_kind[1] == K_UPD && p_first[1]) begin
-        w_hold <= b_next;
+      if (pivot_fin && pivot_fin_index == 5'(n)) begin
+        pivot_row[n] <= b_next;
       end
     end
-    if (rsqrt_r_done) begin
-      r_file[rsqrt_pivot] <= rsqrt_r;
+    if (pivot_fin) begin
+      pivot_neighbour <= b_next;
     end
-    if (rsqrt_c_done) begin
-      c_file[rsqrt_pivot] <= rsqrt_c;
+    if (p_valid[1] && p_kind[1] == K_UPD && p_first[1]) begin
+      w_hold <= b_next;
+    end
+
+    for (int n = 0; n < 18; n++) begin
+      if (rsqrt_r_done && rsqrt_pivot == 5'(n)) begin
+        r_file[n] <= rsqrt_r;
+      end
+      if (rsqrt_c_done && rsqrt_pivot == 5'(n)) begin
+        c_file[n] <= rsqrt_c;
+      end
     end
   end
 
@@ -469,19 +488,19 @@ module vnle_solver (
   // The controls of each stage are decoded one cycle ahead and registered,
   // so the wide product, accumulator and write-data selects start from
   // flip-flops.
-  logic [4:0]  align_next     [4];
-  logic [4:0]  align          [4];
-  logic [1:0]  acc_op_next    [4];
-  logic        y_en_next      [4];
-  logic        y_capture_next [4];
-  logic [2:0]  y_index_next   [4];
-  logic        w_en_next      [4];
-  logic [4:0]  x_previous;
-  logic [1:0]  acc_op         [4];
-  logic        y_en           [4];
-  logic        y_capture      [4];
-  logic [2:0]  y_index        [4];
-  logic        w_en           [4];
+  logic [4:0]      align_next     [4];
+  logic [3:0][4:0] align;
+  logic [1:0]      acc_op_next    [4];
+  logic            y_en_next      [4];
+  logic            y_capture_next [4];
+  logic [2:0]      y_index_next   [4];
+  logic            w_en_next      [4];
+  logic [4:0]      x_previous;
+  logic [3:0][1:0] acc_op;
+  logic [3:0]      y_en;
+  logic [3:0]      y_capture;
+  logic [3:0][2:0] y_index;
+  logic [3:0]      w_en;
   logic        w_product;
   logic [1:0]  capture_lane;
   logic [23:0] capture_bus;
@@ -587,14 +606,14 @@ module vnle_solver (
   // Lane m writes pair (row + col + m) mod 4. The pair selects of the
   // data are decoded one cycle ahead, so the write word is an AND-OR of
   // the four lanes.
-  logic [2:0]  lane_wbank       [4];
-  logic [4:0]  lane_waddr       [4];
-  logic [2:0]  select_bank      [4];
-  logic [3:0]  pair_select_next [4];
-  logic [3:0]  pair_select      [4];
-  logic [7:0]  write_next;
-  logic [4:0]  write_addr       [4];
-  logic [45:0] write_word       [4];
+  logic [2:0]       lane_wbank       [4];
+  logic [4:0]       lane_waddr       [4];
+  logic [2:0]       select_bank      [4];
+  logic [3:0]       pair_select_next [4];
+  logic [3:0][3:0]  pair_select;
+  logic [7:0]       write_next;
+  logic [3:0][4:0]  write_addr;
+  logic [3:0][45:0] write_word;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -635,8 +654,10 @@ module vnle_solver (
       end
     end
     for (int m = 0; m < 4; m++) begin
-      if (w_en[m]) begin
-        write_addr[lane_wbank[m][1:0]] <= lane_waddr[m];
+      for (int q = 0; q < 4; q++) begin
+        if (w_en[m] && lane_wbank[m][1:0] == 2'(q)) begin
+          write_addr[q] <= lane_waddr[m];
+        end
       end
     end
   end

@@ -140,12 +140,22 @@ module vnle_solver_mac #(
   // ----------------------------------------------------------------------
   // Accumulate stage
   // ----------------------------------------------------------------------
-  logic [23:0] y [Y_COUNT];
-  logic [23:0] y_selected;
-  logic [45:0] minuend;
-  logic [45:0] difference;
+  // The y words are decoded by compare, because Yosys maps an indexed
+  // array onto the full 3-bit index range and so kept 8 words for 5.
+  logic [Y_COUNT-1:0][23:0] y;
+  logic [23:0]              y_selected;
+  logic [45:0]              minuend;
+  logic [45:0]              difference;
 
-  assign y_selected = y[y_index];
+  always_comb begin
+    y_selected = '0;
+    for (int n = 0; n < Y_COUNT; n++) begin
+      if (y_index == 3'(n)) begin
+        y_selected = y[n];
+      end
+    end
+  end
+
   assign minuend    = y_en ? {{11{y_selected[23]}}, y_selected, 11'd0} : acc;
   assign difference = minuend - product;
 
@@ -156,17 +166,14 @@ module vnle_solver_mac #(
       acc <= difference;
     end
 
-    if (y_en) begin
-      y[y_index] <= y_capture ? capture : difference[34:11];
+    for (int n = 0; n < Y_COUNT; n++) begin
+      if (y_en && y_index == 3'(n)) begin
+        y[n] <= y_capture ? capture : difference[34:11];
+      end
     end
   end
 
   assign write_data = w_product ? product : difference;
-
-  always_comb begin
-    for (int n = 0; n < Y_COUNT; n++) begin
-      y_all[n*24 +: 24] = y[n];
-    end
-  end
+  assign y_all      = y;
 
 endmodule
