@@ -124,6 +124,21 @@ check-floorplan-bad: place
 	done
 	echo "check-floorplan-bad: every fault detected"
 
+.PHONY: check-scan-ports check-scan-ports-bad
+check-scan-ports: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_ports.tcl RUN_LOG_NAME_STEM=check_scan_ports \
+	  CHECK_DB=$(CHECK_DB)
+
+check-scan-ports-bad: place
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_ports.tcl RUN_LOG_NAME_STEM=check_scan_ports_bad \
+	     CHECK_DB=$(CHECK_DB) CHECK_CASE=$(CURDIR)/tests/cases/scan_ports_bad.tcl > $(FLOW_DIR)/check_scan_ports_bad.log 2>&1; then \
+	  echo "check-scan-ports-bad: the damaged ports passed"; exit 1; \
+	fi
+	for fault in 'scan_in\[0\] meets' 'scan_out\[1\] meets'; do \
+	  grep -q "FAIL.*$$fault" $(FLOW_DIR)/check_scan_ports_bad.log || { echo "check-scan-ports-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "check-scan-ports-bad: every fault detected"
+
 # ======================================================================
 # Housekeeping
 # ======================================================================
@@ -168,7 +183,7 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
-ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad early
+ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad check-scan-ports check-scan-ports-bad early
 
 # ======================================================================
 # Full sign-off and the project's own target scripts

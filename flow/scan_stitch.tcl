@@ -163,6 +163,58 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   }
 }
 
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+# buffer_ports ran before the chains existed and passed over the scan ports,
+# whose nets were empty or tied then. Each scan port now gets the cell that
+# buffer_ports put on the other inputs, so that no port meets logic directly.
+
+# The stitching changed nets under the placement parasitics, and
+# insert_buffer stops on them (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
+
+set port_buffer ""
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^input\d+$} [[[lindex $loads 0] getInst] getName]]} {
+    set port_buffer [[[[lindex $loads 0] getInst] getMaster] getName]
+    break
+  }
+}
+if {$port_buffer eq ""} {
+  error "scan_stitch.tcl: no input port carries a buffer from buffer_ports"
+}
+
+proc lone_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]
+}
+
+set buffered 0
+for {set chain 0} {$chain < $chain_index} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {![lone_buffer $port]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$port getNet] getName]] \
+      -buffer_name scan_in_buffer -net_name scan_in_net
+    incr buffered
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {![lone_buffer $port]} {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$port getName]] \
+      -buffer_name scan_out_buffer -net_name scan_out_net
+    incr buffered
+  }
+}
+
+puts "scan_stitch.tcl: $buffered scan ports buffered with $port_buffer"
+
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [join $report \n]
 close $file
