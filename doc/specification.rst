@@ -1304,6 +1304,60 @@ the time of its clock edge. Hold at the ports then needs only the margin of
 the register's hold time and the 8 ps uncertainty, and the first stage is
 left on the balanced tree with the other port registers.
 
+9.3 Timing Repair Margins
+-------------------------
+
+Timing is repaired twice before routing: after the tree on placement
+parasitics, and after global routing on global-route parasitics. Each
+repair must leave the slack that extraction of the routed block later takes
+away. The margins were measured on run 05, whose stage databases were timed
+one corner a session, as sign-off times them, with the constraints of both
+modes (``scripts/stage_slack.tcl``). The worst slack at each stage was as
+follows (ps).
+
+=========================================  ========  ========  ========  ========
+Stage and parasitics                       Setup SS  Setup SS  Hold FF   Hold FF
+                                           func      shift     func      shift
+=========================================  ========  ========  ========  ========
+Placed, ideal clocks, placement estimate   2.5       439.2     -12.2     -12.2
+After the tree repair, placement estimate  3.6       446.1     9.4       9.4
+After the global-route repair              3.2       394.9     8.5       8.5
+Routed and extracted (sign-off)            -1.2      411.0     -0.7      -0.7
+=========================================  ========  ========  ========  ========
+
+Both repairs used a hold margin of 10 ps and no setup margin, with both
+corners loaded. Read one corner at a time, the same databases give 9.4 and
+8.5 ps of hold. The setup miss at ``u_solver.write_word[2][43]`` read
+36.7 ps after the tree, 3.2 ps after global routing and -1.2 ps extracted.
+The hold miss at ``u_capture.s4[31]/SI`` read 12.1 ps, 11.5 ps and -0.7 ps.
+
+The loss of each endpoint, its estimated slack less its extracted slack, was
+taken from the stage database and the routed one. An endpoint repaired to a
+margin M then ends near M less its loss. The worst extracted slack that this
+predicts for each margin is listed below (ps), with the endpoints that each
+stage would have to repair beyond those of run 05.
+
+======  =============  =============  ====================  ====================
+Margin  Setup, tree    Setup, global  Hold, tree            Hold, global
+======  =============  =============  ====================  ====================
+0       -1.2           -1.2           -0.7                  -0.7
+8       -1.2 (4)       1.9 (5)        -0.7                  -0.7
+10      -1.2 (4)       3.9 (8)        -0.7 (8)              -0.7 (1)
+12      -1.2 (5)       5.9 (14)       -0.7 (405)            -0.2 (307)
+15      -1.2 (8)       8.9 (22)       2.2 (1,434)           2.8 (1,315)
+20      -1.2 (9)       13.9 (25)      3.2 (6,449)           4.9 (5,873)
+======  =============  =============  ====================  ====================
+
+Both stages therefore repair setup to 10 ps and hold to 15 ps
+(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``). On the tree's
+placement parasitics, the two write_word paths lose 38 ps to routing,
+because only the global route sees their long nets. A tree margin that
+covered them would be 40 ps on 27 endpoints, most of which gain 35 ps from
+routing, so their repair is left to the global-route stage. The hold margin
+of 15 ps adds about 1,400 endpoints to the tree's hold repair. At about one
+buffer each, the hold buffers grow from 3.04% to about 4% of the cell area,
+against the limit of 8%.
+
 10. Floorplan
 =============
 

@@ -10,7 +10,11 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 30
                                 -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+
+# Repair margins of the tree and global route stages, in ps, from the
+# slack that extraction took from run 05's estimates near the margin
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
 
 # The project's own scripts measure the clock and timing figures, and the
 # stock metrics took five minutes a stage at this size.
