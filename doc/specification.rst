@@ -1338,10 +1338,124 @@ channels between them carry soft blockages.
 11. Power Grid
 ==============
 
-VDD and VSS use M1 and M2 followpins, M5 and M6 straps and M8 and M9 straps,
-with the block pins on M9. Signals stay on M1 to M7. The static drop limit is
-3% per rail, with 2.5 mW for each history macro and 1.2 mW for each bank added
-to the workload's power.
+VDD and VSS run on M1 and M2 followpins and on straps of M5 to M9, with the
+block pins on M9. Signals stay on M2 to M7. Every via above M5 joins a strap
+on each of its two layers, so no via stack leaves a pad on a layer between
+them. The macros get straps of their own on M5, M6 and M7 over their columns.
+The static drop limit is 3% per rail, with 2.5 mW for each history macro and
+1.2 mW for each bank added to the workload's power.
+
+11.1 Supply Current
+-------------------
+
+The currents below are those of the run 05 workload at 0.7 V (TT), with the
+macro figures added to each macro's Liberty power.
+
+=========================  ===========  ==========  ===========================
+Load                       Power (mW)   Current     Area
+=========================  ===========  ==========  ===========================
+Standard cells             24.5         35 mA       22,430 um2, 1.6 uA/um2
+Bank, each of 8            4.97 + 1.2   8.8 mA      6.08 x 16.8 um, 86 uA/um2
+History, each of 2         4.65 + 2.5   10.2 mA     8.36 x 33.6 um, 36 uA/um2
+Block                      88.2         126 mA      126 x 189 um core
+=========================  ===========  ==========  ===========================
+
+The limit is 21 mV per rail. The grid is sized for 2.5% (17.5 mV), and the
+rest is left for the change of placement and activity up to sign-off. A bank
+draws 55 times the current density of the standard cells through the M4
+rails of its own 6 um width, so the banks set the grid above M4.
+
+11.2 Straps
+-----------
+
+The straps are listed below. A pitch is that of one net, and the two nets
+alternate at half of it. M7 straps of the core lie centred under the M9
+straps of their net, so the M7, M8 and M9 crossings stack in one place.
+
+=====  ==========  ==========  ==========  =====================================
+Layer  Direction   Width (um)  Pitch (um)  Extent
+=====  ==========  ==========  ==========  =====================================
+M1     horizontal  0.018       0.54        followpins, every row
+M2     horizontal  0.018       0.54        followpins, every row
+M5     vertical    0.120       5.40        core, cut at the macro halos
+M5     vertical    0.120       2.16        over each macro
+M6     horizontal  0.288       5.40        core, cut at the macro halos
+M6     horizontal  0.288       2.16        over each macro
+M7     vertical    0.288       10.8        core
+M7     vertical    0.544       2.70        over each macro
+M8     horizontal  1.600       5.40        core
+M9     vertical    1.600       5.40        core, block pins
+=====  ==========  ==========  ==========  =====================================
+
+Widths below M8 are odd multiples of the layer's minimum width (24 nm on M5,
+32 nm on M6 and M7) and stay under the 0.64 um maximum of M6 and M7. M8 and
+M9 straps are 1.1 um apart, above the 1.0 um that wide M8 and M9 need. Vias
+join M1 to M2, M2 to M5 (through M3 and M4 pads), M4 macro rails to M5, and
+each pair of adjacent layers from M5 to M9. V6 and V7 arrays use a cut pitch
+of 0.078 um (32 nm cuts at the 45 nm spacing) and V8 arrays 0.114 um.
+
+The grid straps cover the layers as follows, against run 05.
+
+=====  ===========  ============  ===============================================
+Layer  Run 05       This grid     Note
+=====  ===========  ============  ===============================================
+M5     4.6%         4.8%          core straps cut at macros, denser over them
+M6     10.8%        10.4%         run 05 also had 0.7% in via stack pads
+M7     0.4%         7.1%          run 05 had only via stack pads
+=====  ===========  ============  ===============================================
+
+Run 05 routed 5,900 um of signal wire on M7, about 2% of its tracks.
+
+11.3 Drop at a Bank
+-------------------
+
+A bank's current enters at its 11 M4 rails of each net and rises through the
+straps over it to the M9 sources. The steps of that path are listed below
+for one net, with the bank's 8.8 mA.
+
+=============================  ========  ===================================  =========
+Step                           Count     Resistance                           Drop (mV)
+=============================  ========  ===================================  =========
+V4, rails to M5                33        2 cuts of 11.8 ohm each, 0.18 ohm    1.6
+M5 between M6 crossings        3 x 8     2.16 um at 3.9 ohm/um                0.4
+V5, M5 to M6                   24        2 cuts, 0.25 ohm                     2.2
+M6 across the bank             8         6 um at 1.3 ohm/um                   0.5
+V6, M6 to M7                   16        28 cuts, 0.02 ohm                    0.2
+M7 between M8 crossings        2 x 3     5.4 um at 0.74 ohm/um                0.8
+M8 to the nearest M9 strap     6         up to 2.7 um at 0.25 ohm/um          0.5
+V7 and V8                      6         147 and 196 cuts                     0.1
+Total                                                                         6.3
+=============================  ========  ===================================  =========
+
+The sheet resistances are the kit's for M1 to M7, and M7's 0.401 ohm per
+square for M8 and M9, which the kit leaves open. The vias of the bank's own
+grid hold two thirds of the drop. In run 05 a bank had one or two 0.12 um
+M5 straps of each net over it and reached M8 only at via stacks 10.8 um
+apart. Its M4 rails then carried the current up to 3 um sideways and its M5
+strap up to 8 um, which made up most of its 26.5 mV.
+
+11.4 Drop Estimate
+------------------
+
+The drop is estimated with OpenROAD's analyze_power_grid on the placed cells
+of run 05, each instance drawing its power from the run 05 workload and the
+macro figures, and each net fed over its M9 pins
+(``scripts/ir_estimate.tcl``). On the run 05 grid this gives 26.5 mV (3.79%)
+for VDD and 23.1 mV (3.30%) for VSS, the figures of the run 05 sign-off. The
+results on the new grid are listed below.
+
+=========  ==========================  ==========================  ==========================
+Rail       Run 05 grid                 This grid, worst            This grid, banks
+=========  ==========================  ==========================  ==========================
+VDD        26.5 mV (3.79%), g_bank[2]  6.2 mV (0.88%), cells east  4.7 mV (0.68%)
+                                       of the history macros
+VSS        23.1 mV (3.30%), g_bank[7]  6.3 mV (0.90%), same place  5.5 mV (0.79%)
+=========  ==========================  ==========================  ==========================
+
+The estimate of 4.7 to 5.5 mV at the banks lies under the 6.3 mV of the step
+count above, which leaves out the current that spreads over the core grid
+beside the bank. ``scripts/ir_map.py`` draws the drop of both rails from the
+voltage files of either tool.
 
 12. Test
 ========
