@@ -614,6 +614,7 @@ module vnle_solver (
   logic [7:0]       write_next;
   logic [3:0][4:0]  write_addr;
   logic [3:0][45:0] write_word;
+  logic [45:0]      pair_word        [4];
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -638,6 +639,13 @@ module vnle_solver (
     end
   end
 
+  for (genvar q = 0; q < 4; q++) begin : g_pair
+    assign pair_word[q] = lane_wdata[0] & {46{pair_select[q][0]}}
+                        | lane_wdata[1] & {46{pair_select[q][1]}}
+                        | lane_wdata[2] & {46{pair_select[q][2]}}
+                        | lane_wdata[3] & {46{pair_select[q][3]}};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_wen <= '0;
@@ -647,10 +655,7 @@ module vnle_solver (
     for (int q = 0; q < 4; q++) begin
       pair_select[q] <= pair_select_next[q];
       if (pair_select[q] != 4'd0) begin
-        write_word[q] <= lane_wdata[0] & {46{pair_select[q][0]}}
-                       | lane_wdata[1] & {46{pair_select[q][1]}}
-                       | lane_wdata[2] & {46{pair_select[q][2]}}
-                       | lane_wdata[3] & {46{pair_select[q][3]}};
+        write_word[q] <= pair_word[q];
       end
     end
     for (int m = 0; m < 4; m++) begin
