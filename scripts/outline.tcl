@@ -50,8 +50,11 @@ if {$aspect < 1.4 || $aspect > 1.6} {
 # ----------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------
-# Standard cells without fill and decap (CORE SPACER), over the core less
-# the macros.
+# Both counts are held to 53% within 2 points. The own count takes the
+# standard cells and taps over the core less the macros, and the sign-off
+# count takes cells, taps and macros over the whole core, as the figure
+# utilisation_pct of the sign-off run does. Fill and decap (CORE SPACER)
+# count in neither.
 set cells  0.0
 set macros 0.0
 foreach inst [$block getInsts] {
@@ -62,13 +65,20 @@ foreach inst [$block getInsts] {
     set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
   }
 }
-set free [expr {[$core dx] * double([$core dy]) - $macros}]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set free      [expr {$core_area - $macros}]
 if {$free <= 0.0} {
   fail "the macros fill the core"
 }
-set utilization [expr {100.0 * $cells / $free}]
-if {$utilization < 45.0 || $utilization > 65.0} {
-  lappend failures [format "utilization %.1f%% outside 45%% to 65%%" $utilization]
+set utilization         [expr {100.0 * $cells / $free}]
+set signoff_utilization [expr {100.0 * ($cells + $macros) / $core_area}]
+
+set lowest  51.0
+set highest 55.0
+foreach {label value} [list "own count" $utilization "sign-off count" $signoff_utilization] {
+  if {$value < $lowest || $value > $highest} {
+    lappend failures [format "utilization %.1f%% (%s) outside %.0f%% to %.0f%%" $value $label $lowest $highest]
+  }
 }
 
 puts ""
@@ -77,9 +87,12 @@ puts ""
 puts [format "%-24s %8.2f x %8.2f um" die [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}]]
 puts [format "%-24s %8.2f x %8.2f um" core $width $height]
 puts [format "%-24s %8.3f      (target 1.5, limits 1.4 to 1.6)" "aspect height/width" $aspect]
-puts [format "%-24s %8.1f um2" "standard cells" [expr {$cells / ($micron * $micron)}]]
+puts [format "%-24s %8.1f um2" "cells and taps" [expr {$cells / ($micron * $micron)}]]
 puts [format "%-24s %8.1f um2" "macros" [expr {$macros / ($micron * $micron)}]]
-puts [format "%-24s %8.1f %%    (target 53%%, limits 45%% to 65%%)" utilization $utilization]
+puts [format "%-24s %8.1f %%    (core less macros; target 53%%, limits %.0f%% to %.0f%%)" \
+  "utilization, own" $utilization $lowest $highest]
+puts [format "%-24s %8.1f %%    (macros counted, whole core; same limits)" \
+  "utilization, sign-off" $signoff_utilization]
 
 # ----------------------------------------------------------------------
 # Signal layers
