@@ -104,17 +104,30 @@ route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
 # ======================================================================
-# Floorplan and scan check
+# Global placement, floorplan and scan checks
 # ======================================================================
-CHECK_DB ?= $(RESULTS)/3_place.odb
+# CI stops after global placement and scan stitching, and these checks and
+# the early sign-off run take a legalized copy of that database. make place
+# runs every step of placement again and goes on to detailed placement.
+GLOBAL_DB ?= $(RESULTS)/3_3_place_gp_legal.odb
+CHECK_DB  ?= $(GLOBAL_DB)
 
-.PHONY: check-floorplan check-floorplan-bad
-check-floorplan: place
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(GLOBAL_DB): $(STAMPS)/global_place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/legal_copy.tcl RUN_LOG_NAME_STEM=3_3_legal_copy LEGAL_DB=$@
+
+.PHONY: global-place check-floorplan check-floorplan-bad check-scan-ports check-scan-ports-bad check-outline-bad
+global-place: $(GLOBAL_DB)
+
+check-floorplan: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(CHECK_DB)
 
 # The damaged copy must fail, and for each of the faults it carries.
-check-floorplan-bad: place
+check-floorplan-bad: global-place
 	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	     CHECK_DB=$(CHECK_DB) CHECK_CASE=$(CURDIR)/tests/cases/floorplan_bad.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; \
@@ -124,12 +137,11 @@ check-floorplan-bad: place
 	done
 	echo "check-floorplan-bad: every fault detected"
 
-.PHONY: check-scan-ports check-scan-ports-bad
-check-scan-ports: place
+check-scan-ports: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_ports.tcl RUN_LOG_NAME_STEM=check_scan_ports \
 	  CHECK_DB=$(CHECK_DB)
 
-check-scan-ports-bad: place
+check-scan-ports-bad: global-place
 	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan_ports.tcl RUN_LOG_NAME_STEM=check_scan_ports_bad \
 	     CHECK_DB=$(CHECK_DB) CHECK_CASE=$(CURDIR)/tests/cases/scan_ports_bad.tcl > $(FLOW_DIR)/check_scan_ports_bad.log 2>&1; then \
 	  echo "check-scan-ports-bad: the damaged ports passed"; exit 1; \
@@ -138,6 +150,18 @@ check-scan-ports-bad: place
 	  grep -q "FAIL.*$$fault" $(FLOW_DIR)/check_scan_ports_bad.log || { echo "check-scan-ports-bad: missed '$$fault'"; exit 1; }; \
 	done
 	echo "check-scan-ports-bad: every fault detected"
+
+# The outline script itself runs on the final database (make measure), and
+# its damaged case on any database.
+check-outline-bad: global-place
+	if DB=$(CHECK_DB) CASE=$(CURDIR)/tests/cases/outline_bad.tcl $(OPENROAD_RUN) scripts/outline.tcl \
+	     > $(FLOW_DIR)/check_outline_bad.log 2>&1; then \
+	  echo "check-outline-bad: the damaged outline passed"; exit 1; \
+	fi
+	for fault in 'not long north to south' '(own count) outside' '(sign-off count) outside' 'above M7'; do \
+	  grep -qF "$$fault" $(FLOW_DIR)/check_outline_bad.log || { echo "check-outline-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "check-outline-bad: every fault detected"
 
 # ======================================================================
 # Housekeeping
@@ -179,11 +203,15 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage
 
-# Constraints and taps on the placed database
-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out build/signoff-early
+# Constraints and taps on the globally placed and stitched database
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_DB) --out build/signoff-early
 
-ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad check-scan-ports check-scan-ports-bad early
+# CI pins its thread counts, so that its global placement repeats exactly.
+ci: NUM_CORES     = 4
+ci: SIGNOFF_CORES = 4
+ci: model xprop bench mutants coverage global-place check-floorplan check-floorplan-bad \
+    check-scan-ports check-scan-ports-bad check-outline-bad early
 
 # ======================================================================
 # Full sign-off and the project's own target scripts

@@ -70,9 +70,28 @@ signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_H
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It runs the solver schedule check, the
-four-state check, the bench, mutants and coverage through `signoff run --only`, the flow through
-placement with its own checks, the floorplan and scan check (and its failure on a damaged case), and
-`signoff run --early` on the placed database.
+four-state check, the bench, mutants and coverage through `signoff run --only`, and the flow through
+global placement with the scan chains stitched. A legalized copy of that database then goes through
+the floorplan and scan check, the scan port check and `signoff run --early`. The damaged cases of
+those two checks and of the outline script must fail. CI pins 4 threads for the flow and for
+`signoff`.
+
+The parts of `make ci` took these times at 4 threads, starting from an empty build folder, 37
+minutes in all against an aim of 20.
+
+| Part | Time |
+|---|---|
+| Solver schedule and four-state check | 5 s |
+| Bench (`signoff run --only lock,design,bench`) | 1.5 min |
+| Mutants | 7.9 min |
+| Coverage | 1.8 min |
+| Synthesis | 6.4 min |
+| Floorplan, macros, taps and power grid | 2.2 min |
+| Global placement and scan stitching | 11.7 min |
+| Legalized copy, floorplan and scan check, scan port check, damaged cases | 2.5 min |
+| `signoff run --early` | 3.1 min |
+
+The make targets are these.
 
 | Command | What it does |
 |---|---|
@@ -82,11 +101,13 @@ placement with its own checks, the floorplan and scan check (and its failure on 
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, redone when their inputs' content changes; `final` also writes the GDS |
-| `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make early` | `signoff run --early` on the placed database |
+| `make global-place` | the flow through global placement and scan stitching, and a legalized copy for the checks |
+| `make check-floorplan` | globally placed design against the floorplan and scan targets |
+| `make check-scan-ports` | every scan port behind exactly one buffer |
+| `make early` | `signoff run --early` on the globally placed database |
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
 | `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, then `measure`, `scan-flush` and `xprop`; fails where any of them fails |
 
-`NUM_CORES` (default 8) sets the flow's threads; runs repeat exactly only at a fixed count. Results
-go to `build/`.
+`NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
+fixed count. Results go to `build/`.
