@@ -1428,11 +1428,32 @@ Total                                                                         6.
 =============================  ========  ===================================  =========
 
 The sheet resistances are the kit's for M1 to M7, and M7's 0.401 ohm per
-square for M8 and M9, which the kit leaves open. The vias of the bank's own
-grid hold two thirds of the drop. In run 05 a bank had one or two 0.12 um
-M5 straps of each net over it and reached M8 only at via stacks 10.8 um
-apart. Its M4 rails then carried the current up to 3 um sideways and its M5
-strap up to 8 um, which made up most of its 26.5 mV.
+square for M8 and M9, which the kit leaves open. The count leaves out the M4
+rails inside the macro, whose share depends on where the macro's current
+enters them.
+
+The drop analysis of 11.4 splits the drop by layer when each group of
+layers in turn is given no resistance. The drop that disappears at
+g_bank[2] (VDD) is listed below for both grids. The shares overlap, so they
+do not add up to the total.
+
+===========================  =============  =============  ==================
+Layers without resistance    Run 05 grid    This grid      Step count (11.3)
+===========================  =============  =============  ==================
+M1 to M3, V1 to V3           0.5 mV         0.0 mV         .
+M4 and V4                    17.6 mV        3.2 mV         1.6 mV (V4 only)
+M5 and V5                    10.2 mV        0.8 mV         2.6 mV
+M6 and V6                    4.6 mV         0.6 mV         0.7 mV
+M7 and V7                    0.6 mV         0.5 mV         0.8 mV
+M8, V8 and M9                0.9 mV         0.3 mV         0.6 mV
+Drop at the bank             26.5 mV        4.7 mV         6.3 mV
+===========================  =============  =============  ==================
+
+In run 05 a bank had one or two 0.12 um M5 straps of each net over it, so
+its M4 rails carried the current up to 3 um sideways to one or two columns
+of V4, and the M5 strap carried it up to 8 um to a via stack under M8. On
+this grid the M4 rails and V4 still hold most of the drop. The step count
+puts more on V5 than the analysis finds, and its total is 1.6 mV above it.
 
 11.4 Drop Estimate
 ------------------

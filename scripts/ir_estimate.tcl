@@ -5,6 +5,8 @@
 # (master and milliwatts added to each of its instances), NET, VOLTS and
 # OUT (voltage csv). The net is fed over its block pins, every instance
 # draws its power from the table, and layers get the kit's resistance.
+# IDEAL may name layers whose resistance is dropped, for a split of the
+# drop by layer.
 
 read_db $::env(DB)
 
@@ -25,6 +27,10 @@ set sheet_m7 [[$tech findLayer M7] getResistance]
 foreach layer {M8 M9 Pad} { [$tech findLayer $layer] setResistance $sheet_m7 }
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [$tech findLayer $cut] setResistance $ohms
+}
+foreach layer [expr {[info exists ::env(IDEAL)] ? $::env(IDEAL) : {}}] {
+  set tech_layer [$tech findLayer $layer]
+  $tech_layer setResistance [expr {[$tech_layer getResistance] * 1e-6}]
 }
 
 # ----------------------------------------------------------------------
