@@ -75,7 +75,12 @@ bypasses the reset synchronizers.
 ---------
 
 Every unit is one module in one file. Memories, clock gates and synchronizers
-are instantiated only through their wrappers. The units are listed below.
+are instantiated only through their wrappers. Register arrays are packed
+vectors, and a word at a computed index is written by compare, so that
+synthesis infers no memory from them and keeps every flip-flop under its RTL
+name. Synthesis also runs without state machine recoding for the same reason,
+because the sign-off comparison with the RTL matches registers by name. The
+units are listed below.
 
 ==========================  ========  ===============================================
 Unit                        Clock     Function
@@ -771,7 +776,9 @@ to the four lanes, but every lane registers its own Booth digits of it,
 because one copy would drive the rows of all four lanes. The first
 multiplier stage reduces the 13 Booth rows to two rows in a carry-save
 tree. The second adds them and applies the shift. Lane m holds y(j) for
-j mod 4 = m.
+j mod 4 = m, which is five words in lanes 0 and 1 and four in lanes 2 and 3,
+so the four lanes hold exactly the 18 words of y. A y word is selected by a
+3-bit index, and an index past the last word of a lane is never used.
 
 The operations are listed in the following table.
 
@@ -1223,11 +1230,11 @@ The total leaves 64 cycles of the 2,688-cycle budget.
 =======
 
 The planned size was about 51,000 cells at 24 lanes. The flow's synthesis of
-the full design gives 80,330 cells and 11,406 um2 (run 03), so the lane
-count stays at 24, the smallest that keeps eight passes. The counts of the
-units synthesised alone, with the methods noted, are listed below. They do not
-add up exactly to the flat count, which merges and restructures logic across
-units.
+the full design gives 82,224 cells, 9,912 flip-flops among them, and
+11,623 um2, so the lane count stays at 24, the smallest that keeps eight
+passes. The counts of the units synthesised alone, with the methods noted,
+are listed below. They do not add up exactly to the flat count, which merges
+and restructures logic across units.
 
 ==============================  ========  ==========================================
 Unit                            Plan      Synthesised alone
