@@ -13,9 +13,13 @@ foreach name {DB CORNER FLOW_HOME} {
   }
 }
 set corner $::env(CORNER)
+set mode   [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
 set root   [file dirname [file dirname [file normalize [info script]]]]
 if {$corner ni {slow fast}} {
   fail "CORNER is '$corner', want slow or fast"
+}
+if {$mode ni {func shift}} {
+  fail "MODE is '$mode', want func or shift"
 }
 if {![file readable $::env(DB)]} {
   fail "cannot read $::env(DB)"
@@ -36,6 +40,16 @@ foreach tag {L R SL} {
   }
 }
 lappend libraries $library_dir/fakeregfile_128x64.lib $library_dir/fakeregfile_32x46.lib
+
+# Shift mode holds SE of every clock gate at 1, which the kit's ICG views
+# do not pass in OpenSTA, so that mode reads copies of the SEQ libraries.
+if {$mode eq "shift"} {
+  source $root/scripts/handoff/libraries.tcl
+  set copies [expr {[info exists ::env(LIBERTY_COPIES)] ? $::env(LIBERTY_COPIES) : "/tmp/vnle_liberty"}]
+  if {[catch {corner_libraries $corner $copies} libraries]} {
+    fail "cannot copy the SEQ libraries: $libraries"
+  }
+}
 
 # The kit's SIMPLE libraries carry timing groups on output ports.
 suppress_message STA 1212
@@ -97,8 +111,8 @@ load_parasitics
 unset -nocomplain ::env(SDC_SCAN_FREE)
 set ::clock_tree_built 1
 cd $root
-if {[catch {read_sdc constraints/func.sdc} message]} {
-  fail "cannot read constraints/func.sdc: $message"
+if {[catch {read_sdc constraints/$mode.sdc} message]} {
+  fail "cannot read constraints/$mode.sdc: $message"
 }
 set_propagated_clock [all_clocks]
 set parasitics [load_parasitics]
@@ -132,8 +146,24 @@ if {$cells <= 0.0} {
 }
 set share [expr {100.0 * $hold / $cells}]
 
+# The flow's logs count the buffers that repair_timing inserted
+# (RSZ-0032), which must equal the instances named hold.
+set logged ""
+if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
+  set logged 0
+  foreach log $::env(HOLD_LOGS) {
+    if {[catch {open $log} stream]} {
+      fail "cannot read $log"
+    }
+    foreach {- count} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} [read $stream]] {
+      incr logged $count
+    }
+    close $stream
+  }
+}
+
 # ----------------------------------------------------------------------
-# Hold slack, func mode
+# Hold slack
 # ----------------------------------------------------------------------
 sta::find_timing -full_update
 # The path end is read before any other search, which would free it.
@@ -145,19 +175,85 @@ set endpoint   [get_full_name [get_property $worst endpoint]]
 set slack      [expr {[sta::worst_slack -min] / [sta::time_sta_ui 1e-12]}]
 set violations [sta::endpoint_violation_count min]
 
+# Macro pins have only a typical view, so their slack is an estimate.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins {*}[get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"]
+  }
+}
+set macro_slack    ""
+set macro_endpoint ""
+set macro_worst [lindex [find_timing_paths -path_delay min -to $macro_pins -group_path_count 1] 0]
+if {$macro_worst ne ""} {
+  set macro_endpoint [get_full_name [get_property $macro_worst endpoint]]
+  set macro_slack    [expr {[get_property $macro_worst slack] / [sta::time_sta_ui 1e-12]}]
+}
+
+# ----------------------------------------------------------------------
+# Hold buffers on input-port paths
+# ----------------------------------------------------------------------
+# The fan-out of a port stops at the first register, so these are the
+# buffers between the input and its first stage.
+set port_groups {
+  clk_rx  {rx_data[*] rx_burst}
+  clk_reg {reg_req reg_wr reg_addr[*] reg_wdata[*]}
+  scan    {scan_in[*]}
+}
+set on_ports [dict create]
+foreach {group ports} $port_groups {
+  set count 0
+  foreach cell [get_fanout -from [get_ports $ports] -flat -only_cells] {
+    if {[regexp {^hold\d+$} [get_full_name $cell]]} {
+      incr count
+    }
+  }
+  dict set on_ports $group $count
+}
+proc share_of {count total} {
+  expr {$total > 0 ? 100.0 * $count / $total : 0.0}
+}
+
 puts ""
-puts "Hold buffers of [file tail $::env(DB)], corner $corner, mode func"
+puts "Hold buffers of [file tail $::env(DB)], corner $corner, mode $mode"
 puts "Parasitics: $parasitics"
 puts ""
 puts [format "%-28s %12s" "hold buffers" $buffers]
+if {$logged ne ""} {
+  puts [format "%-28s %12s" "inserted, by the flow logs" $logged]
+}
 puts [format "%-28s %12.2f um2" "hold-buffer area" $hold]
 puts [format "%-28s %12.2f um2" "standard-cell area" $cells]
 puts [format "%-28s %12.2f %%   (limit under 8%%)" "hold-buffer share" $share]
 puts [format "%-28s %12.1f ps  (%s)" "worst hold slack" $slack $endpoint]
 puts [format "%-28s %12d" "hold violations" $violations]
+if {$macro_slack ne ""} {
+  puts [format "%-28s %12.1f ps  (%s, estimate)" "worst hold at macro pins" $macro_slack $macro_endpoint]
+}
+puts ""
+dict for {group count} $on_ports {
+  puts [format "%-28s %12d   (%.1f%% of hold buffers)" "on $group input paths" $count [share_of $count $buffers]]
+}
 puts ""
 dict for {name count} [lsort -stride 2 -index 0 $masters] {
   puts [format "  %-26s %12d" $name $count]
+}
+
+# ----------------------------------------------------------------------
+# Summary row
+# ----------------------------------------------------------------------
+if {[info exists ::env(OUT)] && $::env(OUT) ne ""} {
+  if {[catch {
+    file mkdir [file dirname $::env(OUT)]
+    set stream [open $::env(OUT) w]
+    puts $stream "corner,mode,buffers,logged,hold_um2,cell_um2,share_pct,worst_ps,endpoint,violations,macro_ps,macro_endpoint,clk_rx_inputs,clk_reg_inputs,scan_inputs"
+    puts $stream [join [list $corner $mode $buffers $logged [format %.2f $hold] [format %.2f $cells] [format %.3f $share] \
+      [format %.2f $slack] $endpoint $violations [expr {$macro_slack eq "" ? "" : [format %.2f $macro_slack]}] \
+      $macro_endpoint [dict get $on_ports clk_rx] [dict get $on_ports clk_reg] [dict get $on_ports scan]] ,]
+    close $stream
+  } message]} {
+    fail "cannot write $::env(OUT): $message"
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -170,6 +266,9 @@ if {$share >= 8.0} {
 }
 if {$slack < 0.0} {
   lappend failures [format "worst hold slack %.1f ps at %s, %d endpoints" $slack $endpoint $violations]
+}
+if {$logged ne "" && $logged != $buffers} {
+  lappend failures "$buffers instances named hold, but the flow logs count $logged inserted"
 }
 puts ""
 if {[llength $failures]} {
