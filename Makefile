@@ -215,3 +215,186 @@ signoff: final
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
+
+# ======================================================================
+# Hand-off views for chip integration
+# ======================================================================
+# Views of the final database, each read back by a tool that uses it, and
+# a failed read-back fails the target. The SPEF are the sign-off run's own
+# extraction, and its report gives the slack that the netlist must repeat.
+# Nothing here is committed. handoff-docs writes the result tables into
+# the documents, naming the run in HANDOFF_RUN_ID.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_SPEF    ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_RUN_ID  ?=
+PYTHON_EXE      ?= python3
+FINAL_GDS       := $(RESULTS)/6_final.gds
+FINAL_NETLIST   := $(RESULTS)/6_final.v
+FLOW_LOGS       := $(FLOW_DIR)/logs/asap7/vnle_trainer/base
+SCAN_REPORT     := $(FLOW_DIR)/reports/asap7/vnle_trainer/base/scan_chains.txt
+HANDOFF_ROUTE   := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_STA     := sta -exit -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_LIBS    := LIBERTY_COPIES=$(HANDOFF_DIR)/liberty
+
+.PHONY: handoff handoff-bad pin-order pin-order-bad offset-table offset-table-bad hold-table \
+        hold-buffers-bad handoff-docs
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)/logs
+	for file in $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef; do \
+	  test -r $$file || { echo "handoff: cannot read $$file"; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/vnle_trainer.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/vnle_trainer.v
+	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/vnle_trainer_SS.spef
+	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF_DIR)/vnle_trainer_FF.spef
+	status=0; \
+	step() { local name=$$1; shift; "$$@" > $(HANDOFF_DIR)/logs/$$name.log 2>&1 || status=1; \
+	         echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/logs/$$name.log)"; }; \
+	step write_lef env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR) $(HANDOFF_ROUTE) scripts/handoff/write_lef.tcl; \
+	for mode in func shift; do \
+	  step write_sdc_$$mode env DB=$(FINAL_DB) MODE=$$mode SPEF_SS=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
+	    SPEF_FF=$(HANDOFF_DIR)/vnle_trainer_FF.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
+	    $(HANDOFF_ROUTE) scripts/handoff/write_sdc.tcl; \
+	done; \
+	for corner in SS FF; do \
+	  step write_model_$$corner env DB=$(FINAL_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
+	    OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) $(HANDOFF_ROUTE) scripts/handoff/write_model.tcl; \
+	done; \
+	step pin_order env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl; \
+	step check_lef env DB=$(FINAL_DB) LEF=$(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl; \
+	step check_gds $(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef; \
+	mkdir -p $(HANDOFF_DIR)/check; \
+	for mode in func shift; do \
+	  step signoff_slack_$$mode python3 scripts/handoff/signoff_slack.py $(SIGNOFF_OUT)/report.json $(FINAL_DB) $$mode \
+	    $(HANDOFF_DIR)/check/reference_$$mode.csv; \
+	  for corner in SS FF; do \
+	    step check_netlist_$${mode}_$$corner env NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
+	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef SDC=$(HANDOFF_DIR)/vnle_trainer_$$mode.sdc CORNER=$$corner \
+	      MODE=$$mode REFERENCE=$(HANDOFF_DIR)/check/reference_$$mode.csv $(HANDOFF_LIBS) \
+	      $(HANDOFF_STA) scripts/handoff/check_netlist.tcl; \
+	  done; \
+	done; \
+	for corner in SS FF; do \
+	  step check_model_$$corner env MODEL=$(HANDOFF_DIR)/vnle_trainer_$$corner.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
+	    SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc CORNER=$$corner OUT=$(HANDOFF_DIR)/check \
+	    $(HANDOFF_STA) scripts/handoff/check_model.tcl; \
+	done; \
+	step compare_models python3 scripts/handoff/compare_models.py \
+	  $(HANDOFF_DIR)/vnle_trainer_SS.lib $(HANDOFF_DIR)/vnle_trainer_FF.lib; \
+	(cd $(HANDOFF_DIR) && sha256sum vnle_trainer.* vnle_trainer_* > SHA256SUMS); \
+	exit $$status
+
+# Each read-back must fail on a damaged view, for each of its faults.
+handoff-bad:
+	mkdir -p $(HANDOFF_DIR)/bad
+	$(PYTHON_EXE) tests/cases/handoff_bad.py $(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_DIR)/vnle_trainer_SS.lib \
+	  $(HANDOFF_DIR)/bad
+	bad=$(HANDOFF_DIR)/bad; \
+	expect() { local log=$$1; shift; \
+	  if [ "$$(tail -n 1 $$log | cut -c1-4)" != FAIL ]; then echo "handoff-bad: $$log passed"; return 1; fi; \
+	  for fault in "$$@"; do \
+	    grep -q "FAIL.*$$fault" $$log || { echo "handoff-bad: $$log missed '$$fault'"; return 1; }; \
+	  done; echo "handoff-bad: $$(basename $$log .log) failed on every fault"; }; \
+	DB=$(FINAL_DB) LEF=$$bad/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl > $$bad/check_lef.log 2>&1 || true; \
+	expect $$bad/check_lef.log 'size 127' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
+	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
+	expect $$bad/check_gds.log 'outline' 'no label rx_data\[0\]' 'instances of fakeregfile_32x46'; \
+	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc \
+	  CORNER=SS OUT=$$bad $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$bad/check_model.log 2>&1 || true; \
+	expect $$bad/check_model.log 'rx_burst of the netlist is missing' 'tap_strobe is timed on clk_sol' \
+	  'rx_data\[7\] has arcs setup,'; \
+	python3 scripts/handoff/compare_models.py $(HANDOFF_DIR)/vnle_trainer_SS.lib $(HANDOFF_DIR)/vnle_trainer_SS.lib \
+	  > $$bad/compare_models.log 2>&1 || true; \
+	expect $$bad/compare_models.log 'not faster at the fast corner'; \
+	CASE=tests/cases/netlist_bad.tcl NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SPEF=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
+	  SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv \
+	  $(HANDOFF_LIBS) $(HANDOFF_STA) scripts/handoff/check_netlist.tcl > $$bad/check_netlist.log 2>&1 || true; \
+	expect $$bad/check_netlist.log 'setup slack' 'check_setup reports clocks or loops'
+
+# ----------------------------------------------------------------------
+# Edge pin order
+# ----------------------------------------------------------------------
+pin-order:
+	mkdir -p $(HANDOFF_DIR)
+	DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 || \
+	  { grep FAIL $(HANDOFF_DIR)/pin_order.log; exit 1; }
+	tail -n 1 $(HANDOFF_DIR)/pin_order.log
+
+pin-order-bad:
+	mkdir -p $(HANDOFF_DIR)/bad
+	if CASE=tests/cases/pin_order_bad.tcl DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/bad/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl \
+	     > $(HANDOFF_DIR)/bad/pin_order.log 2>&1; then \
+	  echo "pin-order-bad: the damaged pin order passed"; exit 1; \
+	fi
+	for fault in 'rx_burst is on M6' 'tap_strobe is on the north edge' 'order on the west edge breaks at place 200'; do \
+	  grep -q "FAIL.*$$fault" $(HANDOFF_DIR)/bad/pin_order.log || { echo "pin-order-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "pin-order-bad: every fault detected"
+
+# ----------------------------------------------------------------------
+# Offset table and hold buffers
+# ----------------------------------------------------------------------
+offset-table:
+	mkdir -p $(HANDOFF_DIR)/doc
+	python3 scripts/offset_table.py --measure $(MEASURE_DIR) --run "$(HANDOFF_RUN_ID)" --out $(HANDOFF_DIR)/doc/offsets.rst
+
+offset-table-bad:
+	mkdir -p $(HANDOFF_DIR)
+	if python3 scripts/offset_table.py --measure tests/cases/offsets_bad --run "damaged case" > $(HANDOFF_DIR)/offsets_bad.log; then \
+	  echo "offset-table-bad: the damaged tables passed"; exit 1; \
+	fi
+	for fault in 'SS has 7 K3 macro pins' 'no measured offset for u_history_ram1' 'has plan 30 at SS and 40 at FF'; do \
+	  grep -q "FAIL.*$$fault" $(HANDOFF_DIR)/offsets_bad.log || { echo "offset-table-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "offset-table-bad: every fault detected"
+
+# Hold buffers at both corners and in both modes. A session fails on
+# negative slack, but its summary row is written first.
+hold-table:
+	mkdir -p $(HANDOFF_DIR)/hold
+	status=0; \
+	for corner in SS:slow FF:fast; do \
+	  for mode in func shift; do \
+	    name=hold_$${corner#*:}_$$mode; \
+	    DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/$${corner%%:*}.spef CORNER=$${corner#*:} MODE=$$mode \
+	      OUT=$(HANDOFF_DIR)/hold/$$name.csv HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log" $(HANDOFF_LIBS) \
+	      $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/hold/$$name.log 2>&1 || status=1; \
+	    echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/hold/$$name.log)"; \
+	  done; \
+	done; \
+	exit $$status
+
+hold-buffers-bad:
+	mkdir -p $(HANDOFF_DIR)/bad
+	if CASE=tests/cases/hold_buffers_bad.tcl DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/FF.spef CORNER=fast \
+	     $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/hold_buffers.log 2>&1; then \
+	  echo "hold-buffers-bad: the damaged hold buffers passed"; exit 1; \
+	fi
+	for fault in 'hold buffers [0-9.]*% of the cell area' 'worst hold slack'; do \
+	  grep -q "FAIL.*$$fault" $(HANDOFF_DIR)/bad/hold_buffers.log || { echo "hold-buffers-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "hold-buffers-bad: every fault detected"
+
+# ----------------------------------------------------------------------
+# Result tables of the documents
+# ----------------------------------------------------------------------
+# Reads what handoff, hold-table, make measure and the sign-off run left
+# for the final database, and rewrites the generated blocks of the
+# specification and the integration notes.
+handoff-docs: offset-table
+	test -n "$(HANDOFF_RUN_ID)" || { echo "handoff-docs: name the run, e.g. HANDOFF_RUN_ID='run 06'"; exit 1; }
+	python3 scripts/handoff/doc_tables.py hold --folder $(HANDOFF_DIR)/hold --run "$(HANDOFF_RUN_ID)" \
+	  --out $(HANDOFF_DIR)/doc/hold.rst
+	python3 scripts/handoff/doc_tables.py pins --folder $(HANDOFF_DIR)/pins --run "$(HANDOFF_RUN_ID)" \
+	  --out $(HANDOFF_DIR)/doc/pins.rst
+	python3 scripts/handoff/doc_tables.py budgets --folder $(HANDOFF_DIR) --run "$(HANDOFF_RUN_ID)" \
+	  --out $(HANDOFF_DIR)/doc/budgets.rst
+	python3 scripts/handoff/doc_tables.py scan --report $(SCAN_REPORT) --run "$(HANDOFF_RUN_ID)" \
+	  --out $(HANDOFF_DIR)/doc/scan.rst
+	python3 scripts/handoff/doc_tables.py signoff --report $(SIGNOFF_OUT)/report.json --database $(FINAL_DB) \
+	  --run "$(HANDOFF_RUN_ID)" --out $(HANDOFF_DIR)/doc/signoff.rst
+	python3 scripts/handoff/doc_tables.py splice \
+	  $(foreach name,offsets hold pins budgets scan signoff,--fragment $(name)=$(HANDOFF_DIR)/doc/$(name).rst) \
+	  doc/specification.rst doc/integration.rst
