@@ -300,7 +300,7 @@ handoff-bad:
 	DB=$(FINAL_DB) LEF=$$bad/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl > $$bad/check_lef.log 2>&1 || true; \
 	expect $$bad/check_lef.log 'size 127' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
 	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
-	expect $$bad/check_gds.log 'outline' 'no label rx_data\[0\]' 'instances of fakeregfile_32x46'; \
+	expect $$bad/check_gds.log 'outline' 'pins without a label' 'instances of fakeregfile_32x46'; \
 	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc \
 	  CORNER=SS OUT=$$bad $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$bad/check_model.log 2>&1 || true; \
 	expect $$bad/check_model.log 'rx_burst of the netlist is missing' 'tap_strobe is timed on clk_sol' \
@@ -311,7 +311,7 @@ handoff-bad:
 	CASE=tests/cases/netlist_bad.tcl NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SPEF=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
 	  SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv \
 	  $(HANDOFF_LIBS) $(HANDOFF_STA) scripts/handoff/check_netlist.tcl > $$bad/check_netlist.log 2>&1 || true; \
-	expect $$bad/check_netlist.log 'setup slack' 'check_setup reports clocks or loops'
+	expect $$bad/check_netlist.log 'setup slack' 'unconstrained endpoints'
 
 # ----------------------------------------------------------------------
 # Edge pin order

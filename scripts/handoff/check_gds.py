@@ -54,9 +54,11 @@ def main():
         for shape in top.shapes(index).each(db.Shapes.STexts):
             text = shape.dtext
             labels.setdefault(text.string, []).append((text.x, text.y))
+    missing = sorted(set(pins) - set(labels))
+    if missing:
+        faults.append(f"{len(missing)} pins without a label (first {missing[0]})")
     for name, rectangles in sorted(pins.items()):
         if name not in labels:
-            faults.append(f"no label {name}")
             continue
         for x, y in labels[name]:
             if not any(x0 - 1e-3 <= x <= x1 + 1e-3 and y0 - 1e-3 <= y <= y1 + 1e-3
