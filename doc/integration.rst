@@ -1,0 +1,495 @@
+.. ======================================================================
+.. integration.rst  Chip integration notes of the vnle_trainer block
+.. ======================================================================
+
+======================================
+vnle_trainer: Chip Integration Notes
+======================================
+
+``vnle_trainer`` is a hard block of one 50G PON upstream port. It sits in the
+port's receive row between the ADC retimer on its west edge and the Volterra
+equalizer on its east edge, passes the 384-bit sample bus straight across with
+a fixed latency, and returns 18 equalizer taps after each training preamble.
+The chip carries eight copies, one per port. The block is one flat ASAP7 level
+with ten kit register-file macros inside, signals on M1 to M7 and its supply
+pins on M9.
+
+The ports, registers and protocols are given in the vnle_trainer Interface
+Specification, and the internal design in the Multihull-VNLE Trainer
+Specification. This document gives what the chip team needs to place, connect,
+time, test and power the block. Every figure of a layout comes from the run
+named with it. The design is not signed off (section 10).
+
+1. Hand-off Views
+=================
+
+1.1 Views
+---------
+
+``make handoff`` writes the views below from the final database into
+``build/handoff``. Nothing there is kept in the repository. The final database
+and the sign-off parasitics are named by ``FINAL_DB`` and ``HANDOFF_SPEF``, and
+``SHA256SUMS`` in the same folder records the files that were handed over.
+
+==========================  ================================================  =========================
+File                        Content                                           Written by
+==========================  ================================================  =========================
+``vnle_trainer.gds``        layout, a copy of the flow's final GDS            flow (``6_final.gds``)
+``vnle_trainer.lef``        abstract: outline, pins, drawn obstructions       ``write_abstract_lef``
+``vnle_trainer_SS.lib``     timing model at SS (0.63 V, 100 C), mode func     ``write_timing_model``
+``vnle_trainer_FF.lib``     timing model at FF (0.77 V, 0 C), mode func       ``write_timing_model``
+``vnle_trainer.v``          final netlist, without fill, tap and decap cells  flow (``6_final.v``)
+``vnle_trainer_SS.spef``    parasitics for the SS timing                      sign-off extraction
+``vnle_trainer_FF.spef``    parasitics for the FF timing                      sign-off extraction
+``vnle_trainer_func.sdc``   constraints of mode func as the block is timed    ``write_sdc``
+``vnle_trainer_shift.sdc``  constraints of mode shift as the block is timed   ``write_sdc``
+``pins/``                   edge pin order, one table for each edge           ``scripts/pin_order.tcl``
+==========================  ================================================  =========================
+
+The SPEF files are the parasitics that the sign-off run extracted from the
+final database with OpenRCX and the platform's rules. ASAP7 has one rule set,
+so both files hold the same extraction, and the corner lies in the cell
+Liberty files alone.
+
+Each timing model is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded ``write_timing_model`` gives
+every view the slow clock-to-output. The constraints it reads are those of mode
+func without ``set_driving_cell``, since the tool would otherwise count the
+driving cell of the clock port into every arc. The chip's own drivers are timed
+at the chip level. The models carry the supply pins VDD and VSS as ``pg_pin``
+groups, which the script adds because ``write_timing_model`` writes them as
+plain inputs. There is no model of mode shift.
+
+The constraints are written by OpenSTA from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` after the sign-off parasitics are loaded at both
+corners. They need no helper script, because each port budget names its
+reference register pin (section 4.1). The hand-off sessions read copies of the
+kit's SEQ libraries without the condition on the ICG cells' fall arc, as the
+sign-off run's timing does, because OpenSTA otherwise stops the clock at every
+gate whose SE is held at 1 in mode shift.
+
+The GDS holds the ten regfile macros as empty cells. The kit ships no layout
+for them, and the flow lets them stay empty. A chip GDS must take these cells
+from wherever the memories' layout comes from.
+
+1.2 Read-back
+-------------
+
+Each view is read back once by a tool that uses it, as part of ``make
+handoff``. A read-back that fails fails the target. The read-backs are listed
+below.
+
+======================  ================  ==================================================================
+View                    Tool              Check
+======================  ================  ==================================================================
+LEF                     OpenROAD          macro class BLOCK, size equal to the die, every port present with
+                                          its direction, use and exactly the shapes of the layout
+GDS                     KLayout           one top cell ``vnle_trainer`` of the LEF's size, a label inside
+                                          the LEF shape of every pin, empty cells only the two regfile
+                                          macros with 2 and 8 instances
+Netlist, SPEF, SDC      OpenSTA           links with the cell Liberty, at most 2% of nets' drivers
+                                          without parasitics, worst setup and hold slack within 0.5 ps of
+                                          the sign-off run's on the same database, no unclocked register,
+                                          loop or open endpoint, at SS and FF in both modes
+Liberty models          OpenSTA           every netlist port with its direction, supply pins VDD and VSS,
+                                          setup and hold arcs on every data input and a clock-to-output
+                                          arc on every output, related to the clock that the SDC gives the
+                                          port, insertion delay on the three clocks, and a timed path
+                                          through the model at every such port of a top that holds it
+Both models             Python            the same pins and arcs, and every clock-to-output and insertion
+                                          table faster at FF than at SS
+Pin order               OpenROAD          ``scripts/pin_order.tcl`` (section 2.2)
+======================  ================  ==================================================================
+
+The ports that the models leave without arcs are ``scan_en`` and ``test_mode``,
+which mode func holds at 0, and bits 31 to 22 of ``reg_wdata`` and
+``reg_rdata``, which are unread and constant 0. ``make handoff-bad`` runs each
+read-back on a damaged view (``tests/cases/handoff_bad.py``,
+``tests/cases/netlist_bad.tcl``) and fails unless each of them reports every
+fault.
+
+2. Placement in the Port Row
+============================
+
+2.1 Outline and Pins
+--------------------
+
+The block is a rectangle, long north to south, with the sample bus entering on
+the west edge and leaving on the east edge at the same heights. The clk_rx
+ports face the retimer and the equalizer, the register port faces north and
+clk_sol and the scan ports face south. West and east pins are on M4, north and
+south pins on M5. Bit 0 of every bus lies at the south end of the west and east
+edges and at the west end of the north and south edges.
+
+.. generated begin: pins
+
+The table below is generated by ``scripts/handoff/doc_tables.py`` from the edge tables
+that ``scripts/pin_order.tcl`` wrote for the final database of run 05. The die is
+128.16 um wide and 191.16 um high. Positions are pin centres in um from the die's
+south-west corner, along the edge: y on the west and east edges, x on the north and
+south edges.
+
+==============  =====  =====  ====  =======  ========  =====
+Port            Edge   Layer  Bits  Bit 0    Last bit  Pitch
+==============  =====  =====  ====  =======  ========  =====
+``rx_data``     west   M4     384   5.820    97.740    0.240
+``rx_burst``    west   M4     1     119.964  .         .
+``clk_rx``      west   M4     1     122.316  .         .
+``rst_rx_n``    west   M4     1     124.716  .         .
+``eq_data``     east   M4     384   5.820    97.740    0.240
+``tap_coef``    east   M4     216   119.964  171.564   0.240
+``tap_strobe``  east   M4     1     181.740  .         .
+``reg_req``     north  M5     1     37.932   .         .
+``reg_wr``      north  M5     1     38.220   .         .
+``reg_addr``    north  M5     8     38.508   40.524    0.288
+``reg_wdata``   north  M5     32    40.812   49.740    0.288
+``reg_ack``     north  M5     1     50.028   .         .
+``reg_rdata``   north  M5     32    50.316   59.244    0.288
+``clk_reg``     north  M5     1     59.532   .         .
+``rst_reg_n``   north  M5     1     59.820   .         .
+``clk_sol``     south  M5     1     60.492   .         .
+``rst_sol_n``   south  M5     1     60.972   .         .
+``scan_en``     south  M5     1     61.452   .         .
+``test_mode``   south  M5     1     61.932   .         .
+``scan_in``     south  M5     24    62.412   73.452    0.480
+``scan_out``    south  M5     24    73.932   84.972    0.480
+==============  =====  =====  ====  =======  ========  =====
+
+.. generated end: pins
+
+The retimer and the equalizer should place their sample pins at the heights of
+``rx_data`` and ``eq_data``, so that the 384 bits run straight across the row
+without a jog. Every signal port is one shape at the die boundary, 0.24 um
+deep and 0.024 um wide.
+
+2.2 Pin Order
+-------------
+
+``scripts/pin_order.tcl`` reads the final database and writes one table for
+each edge (``build/handoff/pins/pin_order_EDGE.csv``), with every pin in order
+along the edge, its layer and its position. It sources ``flow/pins.tcl`` with
+``place_pin`` recording instead of placing, and fails where a port lies on
+another edge or layer than that script intends, where the order along an edge
+differs, or where a pin lies more than 0.24 um from its intended place. ``make
+pin-order-bad`` shows it failing on a damaged copy
+(``tests/cases/pin_order_bad.tcl``: two ``rx_data`` bits exchanged,
+``tap_strobe`` moved to the north edge and ``rx_burst`` lifted to M6).
+
+2.3 Routing over the Block
+--------------------------
+
+The LEF keeps the drawn shapes of every layer as obstructions. Chip signals
+must not be routed over the block, because M1 to M7 carry its own wiring and
+M8 and M9 its supply straps (section 8).
+
+3. Clocks
+=========
+
+The three clocks are mutually asynchronous and enter on ports of their own.
+Their sources and periods are listed below.
+
+=======  =====  =========  ========  =========================================  =========
+Clock    Edge   Frequency  Period    Source                                     Reset
+=======  =====  =========  ========  =========================================  =========
+clk_sol  south  900 MHz    1.111 ns  core PLL                                   rst_sol_n
+clk_rx   west   777.6 MHz  1.286 ns  recovered line clock (49.7664 Gbaud / 64)  rst_rx_n
+clk_reg  north  100 MHz    10.0 ns   line-card management                       rst_reg_n
+=======  =====  =========  ========  =========================================  =========
+
+The block was timed with a setup uncertainty of 33 ps on clk_sol, 39 ps on
+clk_rx and 300 ps on clk_reg, and a hold uncertainty of 8 ps on each. The
+chip's clock network must stay within these figures at the block's clock
+ports. The budgets of the clk_rx ports assume that the retimer launches and
+the equalizer captures on the same clk_rx edges as the block, so the chip's
+clock tree must deliver clk_rx to the three of them with their arrivals
+balanced against the block's mean arrival (section 4.1). In mode shift all
+three clocks run at 100 MHz.
+
+The block has its own clock trees from each clock port. Each clock must run
+while its reset is asserted (section 6). The clock arrival inside the block is
+listed in section 4.1.
+
+4. Port Timing
+==============
+
+4.1 Budgets
+-----------
+
+Every clocked port has an input or output delay budget. It counts from the
+mean clock arrival at the block's registers of the same domain, not from the
+clock port, so that the budget does not depend on the block's insertion delay.
+An input may change between the minimum and the maximum budget after the
+clock edge reaches that mean arrival. For an output, the maximum budget is the
+time that the logic outside needs before the next edge, and the minimum the
+hold time that it needs after an edge. To find a budget against the edge at
+the clock port, add the mean arrival of its corner.
+
+.. generated begin: budgets
+
+The tables below are generated by ``scripts/handoff/doc_tables.py`` from the hand-off
+constraints and the mean register arrival of the final database of run 05. Budgets are
+in ps. The SDC gives the mean arrival as the clock pin of the register nearest to it at
+both corners (``-reference_pin``).
+
+Mode func:
+
+===============================================================  =======  ======  ===  ====  ================================================
+Ports                                                            Clock    Kind    Min  Max   Reference pin
+===============================================================  =======  ======  ===  ====  ================================================
+``reg_addr[7:0]``, ``reg_req``, ``reg_wdata[31:0]``, ``reg_wr``  clk_reg  input   0    5000  ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``scan_in[23]``                                                  clk_reg  input   0    300   ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``reg_ack``, ``reg_rdata[31:0]``                                 clk_reg  output  0    4500  ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``scan_out[23]``                                                 clk_reg  output  0    300   ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``rx_burst``, ``rx_data[383:0]``                                 clk_rx   input   0    580   ``u_capture.coarse[75]$_DFF_P_/CLK``
+``scan_in[5:0]``                                                 clk_rx   input   0    300   ``u_capture.coarse[75]$_DFF_P_/CLK``
+``eq_data[383:0]``                                               clk_rx   output  0    515   ``u_capture.coarse[75]$_DFF_P_/CLK``
+``scan_out[5:0]``                                                clk_rx   output  0    300   ``u_capture.coarse[75]$_DFF_P_/CLK``
+``tap_coef[215:0]``, ``tap_strobe``                              clk_rx   output  0    640   ``u_capture.coarse[75]$_DFF_P_/CLK``
+``scan_en``, ``scan_in[22:6]``                                   clk_sol  input   0    300   ``g_lane[3].u_lane.accumulator[18]$_DFF_P_/CLK``
+``scan_out[22:6]``                                               clk_sol  output  0    300   ``g_lane[3].u_lane.accumulator[18]$_DFF_P_/CLK``
+===============================================================  =======  ======  ===  ====  ================================================
+
+Mode shift:
+
+================================================================================  =======  ======  ===  ====  ================================================
+Ports                                                                             Clock    Kind    Min  Max   Reference pin
+================================================================================  =======  ======  ===  ====  ================================================
+``reg_addr[7:0]``, ``reg_req``, ``reg_wdata[31:0]``, ``reg_wr``, ``scan_in[23]``  clk_reg  input   0    3000  ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``reg_ack``, ``reg_rdata[31:0]``, ``scan_out[23]``                                clk_reg  output  0    3000  ``u_regs.rx_captured[12]$_SDFFE_PP0P_/CLK``
+``rx_burst``, ``rx_data[383:0]``, ``scan_in[5:0]``                                clk_rx   input   0    3000  ``u_capture.coarse[75]$_DFF_P_/CLK``
+``eq_data[383:0]``, ``scan_out[5:0]``, ``tap_coef[215:0]``, ``tap_strobe``        clk_rx   output  0    3000  ``u_capture.coarse[75]$_DFF_P_/CLK``
+``scan_en``, ``scan_in[22:6]``, ``test_mode``                                     clk_sol  input   0    3000  ``g_lane[3].u_lane.accumulator[18]$_DFF_P_/CLK``
+``scan_out[22:6]``                                                                clk_sol  output  0    3000  ``g_lane[3].u_lane.accumulator[18]$_DFF_P_/CLK``
+================================================================================  =======  ======  ===  ====  ================================================
+
+The clock arrival inside the block is listed below in ps from the edge at the clock
+port. Mean, earliest and latest sink (macro clock pins included) are counted without a
+driver at the port, as the Liberty models give them. The last column is the mean
+behind the BUFx4_ASAP7_75t_R that the constraints put at the port, which the budgets
+count from.
+
+=======  ======  =====  ========  ======  ============
+Clock    Corner  Mean   Earliest  Latest  Mean, driven
+=======  ======  =====  ========  ======  ============
+clk_sol  SS      246.6  142.9     290.9   276.9
+clk_sol  FF      169.0  95.0      213.7   180.1
+clk_rx   SS      156.4  128.0     195.4   185.3
+clk_rx   FF      121.1  94.3      161.1   131.1
+clk_reg  SS      61.5   57.7      65.7    76.4
+clk_reg  FF      43.1   39.8      46.7    49.4
+=======  ======  =====  ========  ======  ============
+
+.. generated end: budgets
+
+The reset ports carry no input delay. Each is bounded to 1,111 ps from its
+port to every register it reaches, with no hold check, because it is
+asserted asynchronously and released through the synchronizer of its domain.
+``scan_en`` and ``test_mode`` are static and held by the mode.
+
+4.2 Drivers and Loads
+---------------------
+
+The constraints drive every input with a BUFx4_ASAP7_75t_R and load every
+output with 4 fF. The chip's driver at each input must be no weaker, and the
+load at each output no larger, or the chip must time those ports with its own
+drivers and wires. The Liberty models leave the driver out and give their
+clock-to-output arcs as tables over the load.
+
+5. Sample Pass-Through and Taps
+===============================
+
+The pass-through latency is frozen at exactly 5 clk_rx cycles from ``rx_data``
+to ``eq_data``. A word sampled at clk_rx edge t leaves the fifth register after
+edge t + 4, and the equalizer samples it at edge t + 5. The five 384-bit stages
+have no reset and no enable, so the latency holds in every state of the block,
+including capture, training and a reset of any domain. The equalizer aligns
+its tap swap to the burst delimiter by this latency, and relies on the
+following:
+
+#. ``eq_data`` at edge t + 5 equals ``rx_data`` at edge t, bit for bit. Sample
+   m of a word is bits 6m + 5 to 6m, and bit 0 is the earliest symbol.
+#. ``eq_data`` arrives early enough to leave the equalizer 515 ps of the
+   clk_rx period, and changes no earlier than the mean clk_rx arrival
+   (section 4.1).
+#. ``tap_coef`` changes only in the clk_rx cycle in which ``tap_strobe`` is
+   high, and holds its value until the next strobe. ``tap_strobe`` is a single
+   cycle wide and is 0 during and after a reset of clk_rx. Both leave the
+   equalizer 640 ps of the period.
+#. Tap j is on ``tap_coef[12j+11:12j]`` in signed Q2.10 format, for the 18 terms
+   in the order and scale of the Interface Specification, section 3.2. The
+   equalizer must form its terms exactly that way.
+#. ``tap_coef`` has no reset. It is undefined from power-up to the first
+   strobe, and keeps its value through a reset of any domain.
+
+6. Resets
+=========
+
+Each domain has its own asynchronous, active low reset port. A reset is
+asserted at once and released inside the block through a synchronizer and two
+further register stages, so the domain's logic enters reset within 2 of its
+clock edges after the port falls and leaves it 4 edges after the port rises.
+The resets are listed below.
+
+===========  =========  ==============  ==============  ===============================
+Port         Domain     Enters reset    Leaves reset    Minimum low time
+===========  =========  ==============  ==============  ===============================
+rst_sol_n    clk_sol    2 edges         4 edges         50 ns, all three clocks running
+rst_rx_n     clk_rx     2 edges         4 edges         50 ns, all three clocks running
+rst_reg_n    clk_reg    2 edges         4 edges         50 ns, all three clocks running
+===========  =========  ==============  ==============  ===============================
+
+The resets are independent, and no order of assertion or release is
+required. Each domain leaves reset on its own, and the register block sends
+the whole configuration to clk_rx again whenever clk_rx leaves reset, so a
+reset of one domain alone is allowed at any time (Interface Specification,
+section 5.1). The minimum of 50 ns covers the slowest round trip that a reset
+must clear with the functional clocks, 4 periods of the slowest far side plus
+2 of the domain's own. If the chip resets the block while all three clocks
+run at 100 MHz, as a tester does, the same rule gives 60 ns. Every clock must
+run while its reset is low, because the two stages after each synchronizer
+have no reset.
+
+At power-up the clocks are started first, and all three resets are held low
+together for at least 50 ns. The register port serves a request as soon as
+clk_reg has left reset. Bursts are dropped until the configuration has reached
+clk_rx (``STATUS.CONFIG_LOADED``), which takes at most 1 us.
+
+In mode shift ``test_mode`` bypasses the three synchronizers, so the tester
+drives each domain's reset directly and must hold it inactive while the
+chains shift.
+
+7. Scan
+=======
+
+Every flip-flop except those of the reset synchronizers is on one of 24 scan
+chains, and no chain crosses a clock domain, so there are no lockup latches.
+``flow/config.mk`` sets the split (``SCAN_CHAINS``): chains 0 to 5 on clk_rx, 6
+to 22 on clk_sol and 23 on clk_reg, each under 500 flip-flops.
+``flow/scan_stitch.tcl`` cuts each domain's flip-flops into slices of equal
+count from west to east and orders each slice by placement. A chain never ends
+on the first stage of a synchronizer. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and each scan port is timed on the clock of its own chain.
+
+The scan flip-flop (SDFHx1) has only an inverted output, and each stage feeds
+QN to the next one's scan input, so each stage inverts. A chain of odd length
+therefore delivers the bits shifted in inverted at ``scan_out``.
+
+.. generated begin: scan
+
+The table below is generated by ``scripts/handoff/doc_tables.py`` from the stitching
+report of run 05 (``scan_chains.txt``). The output column gives the polarity at
+``scan_out`` of the bits shifted in.
+
+=====  =======  =====  ========  ==================================================  ================================================
+Chain  Clock    Flops  Output    First flop                                          Last flop
+=====  =======  =====  ========  ==================================================  ================================================
+0      clk_rx   418    direct    ``u_capture.s1[41]$_DFF_P_``                        ``u_capture.s1[45]$_DFF_P_``
+1      clk_rx   419    inverted  ``u_capture.s1[14]$_DFF_P_``                        ``u_capture.window_count[5]$_SDFFE_PP0P_``
+2      clk_rx   418    direct    ``u_capture.s4[3]$_DFF_P_``                         ``u_capture.s4[8]$_DFF_P_``
+3      clk_rx   419    inverted  ``u_capture.s4[10]$_DFF_P_``                        ``u_capture.captured[15]$_SDFFE_PN0P_``
+4      clk_rx   418    direct    ``u_capture.eq_data[3]$_DFF_P_``                    ``u_capture.loading_held[6]$_DFFE_PP_``
+5      clk_rx   419    inverted  ``u_capture.eq_data[5]$_DFF_P_``                    ``u_tap_port.tap_strobe$_SDFF_PN0_``
+6      clk_sol  436    direct    ``g_lane[2].u_lane.operand_b[7]$_DFF_P_``           ``g_lane[2].u_lane.held_a[0]$_DFF_P_``
+7      clk_sol  436    direct    ``g_lane[0].u_lane.product[12]$_DFF_P_``            ``g_lane[1].u_lane.product[1]$_DFF_P_``
+8      clk_sol  436    direct    ``g_lane[4].u_lane.product[15]$_DFF_P_``            ``u_regressor.group_terms[389]$_DFF_P_``
+9      clk_sol  436    direct    ``g_lane[0].u_lane.accumulator[6]$_DFF_P_``         ``g_lane[4].u_lane.product[5]$_DFF_P_``
+10     clk_sol  436    direct    ``g_lane[16].u_lane.product[15]$_DFF_P_``           ``u_pass_ctrl.snap_data[12]$_DFFE_PP_``
+11     clk_sol  436    direct    ``g_lane[16].u_lane.accumulator[15]$_DFF_P_``       ``g_lane[18].u_lane.accumulator[0]$_DFF_P_``
+12     clk_sol  436    direct    ``g_lane[0].u_lane.accumulator[18]$_DFF_P_``        ``u_pass_ctrl.singular_count[10]$_SDFFE_PN0P_``
+13     clk_sol  436    direct    ``u_solver.g_lane[0].u_mac.carry_row[18]$_DFF_P_``  ``u_solver.g_lane[0].u_mac.sum_row[18]$_DFF_P_``
+14     clk_sol  437    inverted  ``u_solver.g_lane[1].u_mac.sum_row[23]$_DFF_P_``    ``u_solver.g_lane[0].u_mac.acc[42]$_DFFE_PP_``
+15     clk_sol  436    direct    ``u_solver.g_lane[1].u_mac.carry_row[22]$_DFF_P_``  ``u_solver.pivot_row[10][23]$_DFFE_PP_``
+16     clk_sol  436    direct    ``u_solver.g_lane[1].u_mac.sum_row[15]$_DFF_P_``    ``u_solver.r_file[12][6]$_DFFE_PP_``
+17     clk_sol  436    direct    ``u_solver.g_lane[2].u_mac.sum_row[24]$_DFF_P_``    ``u_solver.write_word[1][32]$_DFFE_PP_``
+18     clk_sol  436    direct    ``u_solver.g_lane[2].u_mac.sum_row[27]$_DFF_P_``    ``u_solver.g_lane[1].u_mac.acc[12]$_DFFE_PP_``
+19     clk_sol  436    direct    ``u_solver.g_lane[2].u_mac.carry_row[31]$_DFF_P_``  ``u_solver.g_lane[2].u_mac.product[38]$_DFF_P_``
+20     clk_sol  436    direct    ``u_solver.g_lane[3].u_mac.a[6]$_DFFE_PP_``         ``u_solver.g_lane[3].u_mac.y[2][23]$_DFFE_PP_``
+21     clk_sol  436    direct    ``u_solver.g_lane[3].u_mac.carry_row[23]$_DFF_P_``  ``u_solver.g_lane[3].u_mac.acc[6]$_DFFE_PP_``
+22     clk_sol  437    inverted  ``u_solver.g_lane[3].u_mac.carry_row[27]$_DFF_P_``  ``u_solver.taps[37]$_DFFE_PP_``
+23     clk_reg  200    direct    ``u_regs.cfg_data[24]$_DFFE_PP_``                   ``u_regs.reg_rdata[19]$_SDFFE_PN0P_``
+=====  =======  =====  ========  ==================================================  ================================================
+
+.. generated end: scan
+
+Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and all three clocks at
+100 MHz. ``scan_en`` opens every clock gate and selects the scan input of every
+flip-flop, and ``test_mode`` bypasses the reset synchronizers. The scan ports
+have budgets of 0 to 3.0 ns in mode shift. In mode func both controls are held
+at 0 and the scan ports keep budgets of 0 to 300 ps on their chain's clock. A
+capture mode is not timed.
+
+8. Power
+========
+
+The supply pins are the VDD and VSS straps on M9, 1.6 um wide and running the
+height of the core. Each net repeats at a pitch of 10.8 um, and a VDD strap
+lies 5.4 um east of each VSS strap. The LEF gives every strap as a pin shape,
+and the chip's grid lands on them. Below them the block has M8 straps, M5 and
+M6 straps and M1 and M2 followpins, and a macro grid on M4 and M5 over the
+regfile macros.
+
+The static IR drop limit of the specification is 3% per rail, from the block's
+M9 pins to any cell. This is the block's share of the chip's static budget.
+The drop of the chip's grid from its bumps to the block's M9 straps adds to it,
+so the chip must hold that part within the rest of its own budget.
+
+.. generated begin: signoff
+
+The figures below are generated by ``scripts/handoff/doc_tables.py`` from the sign-off
+report of the final database of run 05, whose verdict is SIGNOFF OPEN, with the checks rtl, ir, drc, slack, clocks and electrical open.
+
+====  =====  ====  ================================  =====
+Rail  Drop   mV    Worst point                       Check
+====  =====  ====  ================================  =====
+VDD   3.79%  26.5  ``g_bank[2].u_bank_ram.u_macro``  fail
+VSS   3.30%  23.1  ``g_bank[7].u_bank_ram.u_macro``  fail
+====  =====  ====  ================================  =====
+
+Sign-off fed each rail over its M9 pin shapes (VDD over its 11 pin shapes on M9; VSS over its 12 pin shapes on M9).
+The workload power was 88.2 mW (test=workload, mode func, corner TT), of which 63.7 mW in the regfile macros. The macros' power is what
+their typical Liberty views and the specification's added 2.5 mW (history) and 1.2 mW (bank)
+give, so the power and the drop are estimates.
+
+.. generated end: signoff
+
+9. Estimates from the Typical-Only Regfile Model
+================================================
+
+The ten regfile macros have only a typical timing view, which is used at SS and
+FF with a derate of 10% instead of 5%, and their power is what that view and
+the specification's added 2.5 mW (history) and 1.2 mW (bank) give. The figures
+below rest on that model and are estimates.
+
+========================================================  ==============================================
+Figure                                                    Where it is given
+========================================================  ==============================================
+Setup and hold slack at the regfile pins                  Trainer Specification, Layout Results (hold)
+Read data timing behind the early clocks K2 and K3        Trainer Specification, Scheduled Clock Offsets
+Hold at the macro write pins behind K1 and K4             Trainer Specification, Scheduled Clock Offsets
+Static IR drop                                            section 8
+Workload power                                            section 8
+========================================================  ==============================================
+
+The port budgets and the timing models do not depend on the regfile model,
+because no port path passes through a macro. The offsets K1 to K5 themselves
+are arrivals of the block's own clock tree and are measured, not estimated.
+
+10. Open Items and What Was Not Run
+===================================
+
+The views are taken from the final database named in each generated block,
+which is not signed off. The open items of its sign-off run are named in
+section 8. The following were not run for the hand-off.
+
+* No chip-level timing. The models were read by OpenSTA in a top that holds
+  the block alone, and no flat timing of the block inside a chip was run.
+* No model of mode shift, and none at the typical corner.
+* No SDF and no gate-level simulation with delays on the hand-off netlist.
+* No LVS or DRC of the block inside a chip. The GDS holds empty regfile
+  cells.
+* No extraction at separate RC corners, since ASAP7 has one rule set.
+* No antenna data in the LEF. The kit has no antenna rules.
+* No test patterns. The chains were flushed in simulation (``make
+  scan-flush``) but no ATPG was run, and capture is not timed.
+* No dynamic IR drop and no electromigration check. The kit has no current
+  limits.
