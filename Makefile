@@ -366,16 +366,19 @@ hold-table:
 	done; \
 	exit $$status
 
+# At SS, where the final database meets hold, the removed buffers must
+# fail hold and the oversized ones the area.
 hold-buffers-bad:
 	mkdir -p $(HANDOFF_DIR)/bad
-	if CASE=tests/cases/hold_buffers_bad.tcl DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/FF.spef CORNER=fast \
-	     $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/hold_buffers.log 2>&1; then \
-	  echo "hold-buffers-bad: the damaged hold buffers passed"; exit 1; \
-	fi
-	for fault in 'hold buffers [0-9.]*% of the cell area' 'worst hold slack'; do \
-	  grep -q "FAIL.*$$fault" $(HANDOFF_DIR)/bad/hold_buffers.log || { echo "hold-buffers-bad: missed '$$fault'"; exit 1; }; \
+	for case in hold_buffers_bad:'worst hold slack' hold_buffers_large:'hold buffers [0-9.]*% of the cell area'; do \
+	  name=$${case%%:*}; \
+	  if CASE=tests/cases/$$name.tcl DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/SS.spef CORNER=slow \
+	       $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/$$name.log 2>&1; then \
+	    echo "hold-buffers-bad: $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "FAIL.*$${case#*:}" $(HANDOFF_DIR)/bad/$$name.log || { echo "hold-buffers-bad: $$name missed '$${case#*:}'"; exit 1; }; \
+	  echo "hold-buffers-bad: $$name failed as it must"; \
 	done
-	echo "hold-buffers-bad: every fault detected"
 
 # ----------------------------------------------------------------------
 # Result tables of the documents

@@ -27,9 +27,13 @@ named with it. The design is not signed off (section 10).
 ---------
 
 ``make handoff`` writes the views below from the final database into
-``build/handoff``. Nothing there is kept in the repository. The final database
-and the sign-off parasitics are named by ``FINAL_DB`` and ``HANDOFF_SPEF``, and
-``SHA256SUMS`` in the same folder records the files that were handed over.
+``build/handoff``. Nothing there is kept in the repository. It reads the
+parasitics and the report of the sign-off run, so it runs after ``make
+signoff``. The final database and the parasitics are named by ``FINAL_DB`` and
+``HANDOFF_SPEF``, and ``SHA256SUMS`` in the same folder records the files that
+were handed over. ``make hold-table`` and ``make handoff-docs
+HANDOFF_RUN_ID='run NN'`` then rewrite the generated tables of this document
+and of the Trainer Specification for that run.
 
 ==========================  ================================================  =========================
 File                        Content                                           Written by
