@@ -66,8 +66,8 @@ plain inputs. There is no model of mode shift.
 
 The constraints are written by OpenSTA from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` after the sign-off parasitics are loaded at both
-corners. They need no helper script, because each port budget names its
-reference register pin (section 4.1). The hand-off sessions read copies of the
+corners. Unlike the committed files they source nothing, because each port
+budget names its reference register pin (section 4.1). The hand-off sessions read copies of the
 kit's SEQ libraries without the condition on the ICG cells' fall arc, as the
 sign-off run's timing does, because OpenSTA otherwise stops the clock at every
 gate whose SE is held at 1 in mode shift.

@@ -26,7 +26,7 @@ foreach name {NETLIST SPEF SDC REFERENCE} {
 # Cells, netlist, constraints and parasitics
 # ----------------------------------------------------------------------
 # Plain OpenSTA, as a chip team would time the block flat. The hand-off
-# SDC needs no helper, since its port budgets name their reference pins.
+# SDC sources nothing, since its port budgets name their reference pins.
 suppress_msg 1212
 foreach library [corner_libraries $corner $::env(LIBERTY_COPIES)] {
   if {[catch {read_liberty $library} message]} {
