@@ -1,85 +1,156 @@
 # ======================================================================
-# clock_tree.tcl  Tree balancing and scheduled offsets after CTS
+# clock_tree.tcl  Leaf repair, balancing and scheduled clock offsets
 # ======================================================================
-# Sourced by post_cts.tcl with the built tree, propagated clocks and
-# placement parasitics loaded. Arrivals are the late rise latencies at
-# the slow corner.
+# Sourced by post_cts.tcl with the built tree, propagated clocks,
+# placement parasitics and the slow and fast corners loaded.
 
 # ----------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------
-set clock_domains    {clk_sol clk_rx clk_reg}
-set balance_buffer   BUFx6f_ASAP7_75t_SL
-set offset_buffer    BUFx4_ASAP7_75t_SL
-set launch_buffer    BUFx8_ASAP7_75t_SL
-set branch_delay     70
-set balance_rounds   3
-set balance_window   25
-set offset_window    6
+set ::clock_domains {clk_sol clk_rx clk_reg}
+set ::corners       {slow fast}
+set gate_buffer    BUFx4_ASAP7_75t_SL
+set balance_buffer BUFx6f_ASAP7_75t_SL
+set launch_buffer  BUFx8_ASAP7_75t_SL
+set offset_buffer  BUFx4_ASAP7_75t_SL
+set group_buffer   BUFx8_ASAP7_75t_SL
+set balance_rounds 3
+set balance_window 25
 
-# Scheduled offsets against the domain's mean register arrival, in ps
-set macro_offsets {
-  fakeregfile_128x64 wclk clk_rx  -40 K1
-  fakeregfile_128x64 rclk clk_sol -100 K2
-  fakeregfile_32x46  rclk clk_sol -100 K3
-  fakeregfile_32x46  wclk clk_sol -40 K4
+# Scheduled offsets against the domain's mean register arrival, in ps.
+# Each branch is built so that the mean of its slow and fast offsets is
+# the plan, because an offset made of cells shrinks at the fast corner.
+set offset_plan {
+  K1 fakeregfile_128x64 wclk clk_rx  -40
+  K2 fakeregfile_128x64 rclk clk_sol -50
+  K3 fakeregfile_32x46  rclk clk_sol -50
+  K4 fakeregfile_32x46  wclk clk_sol -40
+  K5 product            CLK  clk_sol -20
 }
-set product_pattern  {^u_solver\.g_lane\\?\[\d+\\?\]\.u_mac\.product\\?\[}
-set product_offset   30
+set ::product_pattern {^u_solver\.g_lane\\?\[\d+\\?\]\.u_mac\.product\\?\[}
+
+# One buffer of each branch is resized among these to trim it. Mixed
+# thresholds give steps of a few ps.
+set trim_cells {
+  BUFx2_ASAP7_75t_SL  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  BUFx3_ASAP7_75t_SL  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+}
+
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
 # Arrival queries
 # ----------------------------------------------------------------------
-proc pin_arrival {pin} {
+# Rise arrivals midway between early and late, in ps, as the offset
+# report measures them: {clock {corner arrival ...}}.
+proc pin_times {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set latest ""
+  set bounds {}
   set clock ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock} [$path tag] -> name]} {
-      continue
-    }
-    set time [expr {[$path arrival] * 1e12}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner name]} {
+        continue
+      }
       set clock $name
+      set time [expr {[$path arrival] * 1e12}]
+      if {[dict exists $bounds $corner $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $bounds $corner $side]]
+      }
+      dict set bounds $corner $side $time
+    }
+    $paths finish
+  }
+  set times {}
+  dict for {corner pair} $bounds {
+    if {[dict exists $pair min] && [dict exists $pair max]} {
+      dict set times $corner [expr {([dict get $pair min] + [dict get $pair max]) / 2.0}]
     }
   }
-  $paths finish
-  return [list $clock $latest]
+  return [list $clock $times]
 }
 
-# {clock {pin arrival ...}} over standard-cell registers; clock gates
-# and macros are not sinks of the balanced tree.
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_product {name} {
+  regexp $::product_pattern $name
+}
+
+# {clock {pin times ...}} over standard-cell registers
 proc register_arrivals {} {
-  sta::worst_slack_cmd max
+  sta::find_timing
   set found {}
   foreach pin [sta::all_registers -clock_pins] {
-    set cell [[$pin instance] cell]
-    set name [$cell name]
+    set name [[[$pin instance] cell] name]
     if {[string match ICG* $name] || [string match fakeregfile* $name]} {
       continue
     }
-    lassign [pin_arrival $pin] clock time
-    if {$clock ne ""} {
-      dict lappend found $clock $pin $time
+    lassign [pin_times $pin] clock times
+    if {$clock ne "" && [dict size $times] == [llength $::corners]} {
+      dict lappend found $clock $pin $times
     }
   }
   return $found
 }
 
-proc mean_arrival {arrivals clock {skip {}}} {
-  set sum 0.0
+# {corner mean ...} over the domain's registers outside K5
+proc reference {arrivals clock} {
+  set sums {}
   set count 0
-  foreach {pin time} [dict get $arrivals $clock] {
-    if {[dict exists $skip [get_full_name $pin]]} {
+  foreach {pin times} [dict get $arrivals $clock] {
+    if {[is_product [get_full_name $pin]]} {
       continue
     }
-    set sum [expr {$sum + $time}]
+    dict for {corner time} $times {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
     incr count
   }
-  return [expr {$sum / $count}]
+  dict for {corner sum} $sums {
+    dict set sums $corner [expr {$sum / $count}]
+  }
+  return $sums
+}
+
+proc update_refs {} {
+  set arrivals [register_arrivals]
+  foreach clock $::clock_domains {
+    dict set ::refs $clock [reference $arrivals $clock]
+  }
+}
+
+# Mean over the corners of the arrival against the reference
+proc offset_of {times ref} {
+  set sum 0.0
+  foreach corner $::corners {
+    set sum [expr {$sum + [dict get $times $corner] - [dict get $ref $corner]}]
+  }
+  return [expr {$sum / [llength $::corners]}]
+}
+
+proc group_times {pins} {
+  set sums {}
+  foreach pin $pins {
+    lassign [pin_times $pin] clock times
+    dict for {corner time} $times {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  dict for {corner sum} $sums {
+    dict set sums $corner [expr {$sum / [llength $pins]}]
+  }
+  return $sums
 }
 
 # insert_buffer crashes while making a name of its own, so every buffer
@@ -99,39 +170,170 @@ proc refresh_parasitics {} {
   estimate_parasitics -placement
 }
 
-# Product registers of the solver MACs (K5)
-set product_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[regexp $product_pattern [get_full_name $pin]]} {
-    dict set product_pins [get_full_name $pin] 1
+proc microns {x y} {
+  list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc location {inst} {
+  microns {*}[$inst getLocation]
+}
+
+# ----------------------------------------------------------------------
+# Tree structure
+# ----------------------------------------------------------------------
+# Every net from the clock ports down, with its driver, the port or gate
+# output it hangs from, its buffer loads and its register and gate
+# clock pins. Inverters with a floating output are the tree builder's
+# dummy loads.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach clock $::clock_domains {
+    set net [[$block findBTerm $clock] getNet]
+    lappend queue [list $net $clock [$net getName]]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net clock branch
+    set queue [lrange $queue 1 end]
+    set buffers {}
+    set registers {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set output "NULL"
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set output [$other getNet]
+        }
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        if {$output ne "NULL"} {
+          lappend buffers $inst
+          lappend queue [list $output $clock $branch]
+        }
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $iterm
+        if {$output ne "NULL"} {
+          lappend queue [list $output $clock [$output getName]]
+        }
+      } else {
+        lappend registers $iterm
+      }
+    }
+    set driver [$net getFirstOutput]
+    set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    lappend nets [dict create net $net clock $clock branch $branch driver $driver \
+                    buffers $buffers registers $registers gates $gates]
+  }
+  return $nets
+}
+
+# A leaf is driven by a buffer and feeds registers and gates only.
+proc is_leaf {record} {
+  set driver [dict get $record driver]
+  expr {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]
+        && [llength [dict get $record buffers]] == 0}
+}
+
+proc off_leaf_pins {} {
+  set found {}
+  foreach record [tree_nets] {
+    if {![is_leaf $record]} {
+      lappend found {*}[dict get $record registers] {*}[dict get $record gates]
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------
+# Registers and gates on leaves
+# ----------------------------------------------------------------------
+# The tree builder can leave a register on an upper net (one sat 70 um
+# from its driver with 140 ps of slew) and hangs clock gates on its
+# delay chains. A register moves to the nearest leaf of its branch, and
+# a gate gets a leaf buffer of its own.
+set records [tree_nets]
+set leaves {}
+foreach record $records {
+  if {[is_leaf $record] && [llength [dict get $record registers]]} {
+    dict lappend leaves [dict get $record branch] [list [dict get $record net] [location [dict get $record driver]]]
   }
 }
-puts "clock_tree: [dict size $product_pins] product registers in K5"
-if {[dict size $product_pins] != 184} {
-  error "clock_tree: expected 184 product registers, found [dict size $product_pins]"
+# Gate buffers go in before any register moves, because insert_buffer
+# on a net that was edited after the estimate stops with EST-0104.
+set gated 0
+foreach record $records {
+  if {![is_leaf $record]} {
+    foreach iterm [dict get $record gates] {
+      clock_buffer $gate_buffer [pin_of $iterm] clock_leaf -location [location [$iterm getInst]]
+      incr gated
+    }
+  }
 }
+refresh_parasitics
+
+set moved 0
+foreach record $records {
+  if {[is_leaf $record]} {
+    continue
+  }
+  foreach iterm [dict get $record registers] {
+    set here [location [$iterm getInst]]
+    set best ""
+    if {[dict exists $leaves [dict get $record branch]]} {
+      foreach leaf [dict get $leaves [dict get $record branch]] {
+        set gap [distance $here [lindex $leaf 1]]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+          set best [list [lindex $leaf 0] $gap]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock_tree: no leaf in the branch of [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    puts [format "clock_tree: %s/%s moved to leaf %s, %.0f um away" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [[lindex $best 0] getName] [lindex $best 1]]
+    incr moved
+  }
+}
+puts "clock_tree: $moved registers moved to leaves, $gated gates given leaf buffers"
+refresh_parasitics
 
 # ----------------------------------------------------------------------
 # Balance gated and free branches
 # ----------------------------------------------------------------------
 # The tree builder balances each gate's subtree apart from the free
 # branches. Leaf nets whose registers arrive well before the domain's
-# median leaf get a buffer at their driver. The target is kept from the
-# first round, so that the mean does not creep.
+# median leaf at the slow corner get a buffer at their driver. The
+# target is kept from the first round, so that the mean does not creep.
 set targets {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set arrivals [register_arrivals]
   set inserted 0
-  foreach clock $clock_domains {
-    set leaves {}
-    foreach {pin time} [dict get $arrivals $clock] {
-      if {[dict exists $product_pins [get_full_name $pin]]} {
+  foreach clock $::clock_domains {
+    set leaf_pins {}
+    foreach {pin times} [dict get $arrivals $clock] {
+      if {[is_product [get_full_name $pin]]} {
         continue
       }
-      dict lappend leaves [get_full_name [$pin net]] $pin $time
+      dict lappend leaf_pins [get_full_name [$pin net]] $pin [dict get $times slow]
     }
     set means {}
-    dict for {net pins} $leaves {
+    dict for {net pins} $leaf_pins {
       set sum 0.0
       foreach {pin time} $pins {
         set sum [expr {$sum + $time}]
@@ -151,7 +353,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
       }
       set loads {}
-      foreach {pin arrival} [dict get $leaves $net] {
+      foreach {pin arrival} [dict get $leaf_pins $net] {
         lappend loads [get_full_name $pin]
       }
       clock_buffer $balance_buffer [get_pins $loads] clock_balance
@@ -166,179 +368,330 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------
-# Macro clock pins at their offsets (K1 to K4)
+# Offset branches (K1 to K5)
 # ----------------------------------------------------------------------
-# Each pin gets a branch of its own from the free tree net that arrives
-# closest before its target less one branch delay. A launch buffer at
-# that net's driver keeps the long branch off the registers' leaves, and
-# buffers at the pin then add delay up to the target.
-set arrivals [register_arrivals]
-set block [ord::get_db_block]
-
-proc tree_nets {clock} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-      continue
-    }
-    lassign [pin_arrival [get_pins "[$inst getName]/Y"]] name time
-    if {$name ne $clock} {
-      continue
-    }
-    # Gated branches are left out: walk up to the port or to a gate.
-    set driver $inst
-    set free 0
-    for {set depth 0} {$depth < 20} {incr depth} {
-      set source [[[$driver findITerm A] getNet] getFirstOutput]
-      if {$source eq "NULL"} {
-        set free 1
-        break
-      }
-      set driver [$source getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-    }
-    if {$free} {
-      lassign [$inst getLocation] x y
-      lappend nets [list [[[$inst findITerm Y] getNet] getName] $time [$inst getName] $x $y]
-    }
-  }
-  return $nets
-}
-
-proc microns {x y} {
-  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-
-foreach clock $clock_domains {
-  set candidates($clock) [tree_nets $clock]
-  puts "clock_tree: $clock has [llength $candidates($clock)] free tree nets"
-}
-
+# Each macro clock pin gets a branch of its own: a launch buffer on an
+# upper tree net or the port net, placed at that net's driver, then
+# offset buffers at the pin. The product registers of each leaf get a
+# launch buffer on an upper net of their gated branch and a group buffer
+# at the registers, so that the trimmed buffer never drives registers.
 set branches {}
-set launches {}
-foreach {master pin_name clock offset id} $macro_offsets {
-  set target [expr {[mean_arrival $arrivals $clock $product_pins] + $offset}]
-  foreach item $::macro_clock_pins {
-    lassign $item inst_name mterm net_name
-    set inst [$block findInst $inst_name]
-    if {[[$inst getMaster] getName] ne $master || $mterm ne $pin_name} {
+foreach {id master pin_name clock plan} $offset_plan {
+  if {$master eq "product"} {
+    set product_plan $plan
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
       continue
     }
-    set best ""
-    foreach candidate $candidates($clock) {
-      set time [lindex $candidate 1]
-      if {$time <= $target - $branch_delay && ($best eq "" || $time > [lindex $best 1])} {
-        set best $candidate
-      }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
     }
-    if {$best eq ""} {
-      error "clock_tree: no tree net of $clock arrives before [expr {$target - $branch_delay}] ps for $inst_name/$mterm"
-    }
-    lassign $best source time driver x y
-    connect_pin [get_nets $source] [get_pins "$inst_name/$mterm"]
-    lassign [[$inst findITerm $mterm] getAvgXY] found pin_x pin_y
-    lappend branches [list $id $inst_name $mterm $target [microns $pin_x $pin_y] $driver [microns $x $y]]
+    lassign [$iterm getAvgXY] found x y
+    lappend branches [dict create id $id clock $clock plan $plan sinks [list $iterm] \
+                        place [microns $x $y] root [[[$block findBTerm $clock] getNet] getName]]
   }
 }
 
-# Buffers go in only once the new connections have parasitics, because
-# insert_buffer on a net that was edited after the estimate stops with
-# EST-0104.
-refresh_parasitics
+set product_count 0
+set records [tree_nets]
+foreach record $records {
+  set pins {}
+  foreach iterm [dict get $record registers] {
+    if {[is_product [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [location [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set place [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  lappend branches [dict create id K5 clock [dict get $record clock] plan $product_plan \
+                      sinks $pins place $place root [dict get $record branch] leaf [dict get $record net]]
+  incr product_count [llength $pins]
+}
+puts "clock_tree: $product_count product registers in K5, [llength $branches] branches"
+if {$product_count != 184} {
+  error "clock_tree: expected 184 product registers, found $product_count"
+}
+
+# Upper nets of each branch root, with the pin and place of their driver
+set ::upper {}
+foreach record $records {
+  set net [dict get $record net]
+  if {[llength [dict get $record buffers]] == 0} {
+    continue
+  }
+  if {[llength [dict get $record registers]] || [llength [dict get $record gates]]} {
+    continue
+  }
+  if {[dict get $record driver] eq "NULL"} {
+    set port [lindex [$net getBTerms] 0]
+    lassign [lrange [$port getFirstPinLocation] end-1 end] x y
+    set output [sta::find_pin [$port getName]]
+    set place [microns $x $y]
+  } else {
+    set output [pin_of [$net getFirstOutput]]
+    set place [location [dict get $record driver]]
+  }
+  dict lappend ::upper [dict get $record branch] [list $net [dict get $record driver] $output $place]
+}
+
+set ::refs {}
+update_refs
+
+# Initial choice: the latest upper net whose arrival, plus an estimate of
+# the branch delay for its distance, stays at or before the plan.
+set base_delay  {macro 45 group 45}
+set ::wire_delay 0.25
+
+# Offsets of the upper nets, kept for one pass of choices
+proc measure_upper {} {
+  sta::find_timing
+  set ::upper_offset {}
+  dict for {root candidates} $::upper {
+    foreach candidate $candidates {
+      lassign [pin_times [lindex $candidate 2]] clock times
+      dict set ::upper_offset [[lindex $candidate 0] getName] [offset_of $times [dict get $::refs $clock]]
+    }
+  }
+}
+
+proc predicted {branch candidate base} {
+  set arrival [dict get $::upper_offset [[lindex $candidate 0] getName]]
+  expr {$arrival + $base + $::wire_delay * [distance [dict get $branch place] [lindex $candidate 3]]}
+}
+
+proc choose_source {branch base} {
+  set best ""
+  foreach candidate [dict get $::upper [dict get $branch root]] {
+    set guess [predicted $branch $candidate $base]
+    if {$guess <= [dict get $branch plan] + 2 && ($best eq "" || $guess > [lindex $best 1])} {
+      set best [list $candidate $guess]
+    }
+  }
+  return $best
+}
+
+measure_upper
+set index 0
 foreach branch $branches {
-  lassign $branch id inst_name mterm target location driver launch
-  set pin [get_pins "$inst_name/$mterm"]
-  set launch_name [clock_buffer $launch_buffer $pin clock_launch -location $launch]
-  clock_buffer $offset_buffer $pin clock_offset -location $location
-  lappend launches $launch_name
+  set kind [expr {[dict get $branch id] eq "K5" ? "group" : "macro"}]
+  set best [choose_source $branch [dict get $base_delay $kind]]
+  if {$best eq ""} {
+    set earliest ""
+    foreach candidate [dict get $::upper [dict get $branch root]] {
+      set guess [predicted $branch $candidate [dict get $base_delay $kind]]
+      if {$earliest eq "" || $guess < $earliest} {
+        set earliest $guess
+      }
+    }
+    error [format "clock_tree: no upper net of %s is early enough for a %s branch (earliest %.1f ps of %d)" \
+             [dict get $branch root] [dict get $branch id] $earliest [llength [dict get $::upper [dict get $branch root]]]]
+  }
+  set candidate [lindex $best 0]
+  set net [lindex $candidate 0]
+  if {$kind eq "macro"} {
+    [lindex [dict get $branch sinks] 0] connect $net
+  } else {
+    foreach iterm [dict get $branch sinks] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  lset branches $index [dict set branch source $candidate]
+  incr index
+}
+
+# A leaf that held only product registers is left without loads.
+foreach branch $branches {
+  if {![dict exists $branch leaf]} {
+    continue
+  }
+  set net [dict get $branch leaf]
+  if {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    puts "clock_tree: [$driver getName] removed with its empty leaf"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# Buffers go in only once the new connections have parasitics.
+refresh_parasitics
+set index 0
+foreach branch $branches {
+  set pins {}
+  foreach iterm [dict get $branch sinks] {
+    lappend pins [pin_of $iterm]
+  }
+  if {[dict get $branch id] eq "K5"} {
+    set group [clock_buffer $group_buffer $pins clock_group -location [dict get $branch place]]
+    set launch [clock_buffer $launch_buffer [get_pins $group/A] clock_launch \
+                  -location [lindex [dict get $branch source] 3]]
+    set trim $launch
+    dict set branch group $group
+  } else {
+    set trim [clock_buffer $offset_buffer $pins clock_offset -location [dict get $branch place]]
+    set launch [clock_buffer $launch_buffer [get_pins $trim/A] clock_launch \
+                  -location [lindex [dict get $branch source] 3]]
+  }
+  dict set branch launch $launch
+  dict set branch trim $trim
+  lset branches $index $branch
+  incr index
 }
 refresh_parasitics
 
-# A branch that lands late, mostly for its length, moves its launch
-# buffer to an earlier tree net by the excess.
-for {set pass 0} {$pass < 3} {incr pass} {
-  sta::worst_slack_cmd max
-  set moved 0
-  foreach branch $branches launch_name $launches {
-    lassign $branch id inst_name mterm target location driver
-    set time [lindex [pin_arrival [get_pins "$inst_name/$mterm"]] 1]
-    if {$time <= $target + $offset_window} {
-      continue
-    }
-    set input [get_pins "$launch_name/A"]
-    set source_time [lindex [pin_arrival $input] 1]
-    set limit [expr {$source_time - ($time - $target)}]
-    set clock [lindex [pin_arrival $input] 0]
-    set best ""
-    foreach candidate $candidates($clock) {
-      set candidate_time [lindex $candidate 1]
-      if {$candidate_time <= $limit && ($best eq "" || $candidate_time > [lindex $best 1])} {
-        set best $candidate
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    disconnect_pin [$input net] $input
-    connect_pin [get_nets [lindex $best 0]] $input
-    incr moved
+proc branch_offset {branch} {
+  set pins {}
+  foreach iterm [dict get $branch sinks] {
+    lappend pins [pin_of $iterm]
   }
+  offset_of [group_times $pins] [dict get $::refs [dict get $branch clock]]
+}
+
+proc report_branches {branches label} {
+  sta::find_timing
+  set worst 0.0
+  foreach branch $branches {
+    set error [expr {[branch_offset $branch] - [dict get $branch plan]}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) > 8} {
+      set sink [lindex [dict get $branch sinks] 0]
+      puts [format "clock_tree:   %s %s/%s off by %+.1f ps from %s" [dict get $branch id] [[$sink getInst] getName] \
+              [[$sink getMTerm] getName] $error [[lindex [dict get $branch source] 0] getName]]
+    }
+  }
+  puts [format "clock_tree: %s, worst offset error %.1f ps" $label $worst]
+}
+report_branches $branches "branches hung"
+
+# A branch moves its launch buffer to the upper net that puts it just
+# before the plan, using its own measured delay for the new distance.
+for {set pass 0} {$pass < 3} {incr pass} {
+  update_refs
+  measure_upper
+  set moved 0
+  set index 0
+  foreach branch $branches {
+    set source [dict get $branch source]
+    set own [expr {[branch_offset $branch] - [dict get $::upper_offset [[lindex $source 0] getName]]
+                   - $::wire_delay * [distance [dict get $branch place] [lindex $source 3]]}]
+    set best [choose_source $branch $own]
+    if {$best ne "" && [lindex $best 0 0] ne [lindex $source 0]} {
+      set candidate [lindex $best 0]
+      set launch [$block findInst [dict get $branch launch]]
+      set input [$launch findITerm A]
+      $input disconnect
+      $input connect [lindex $candidate 0]
+      lassign [lindex $candidate 3] x y
+      $launch setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      lset branches $index [dict set branch source $candidate]
+      incr moved
+    }
+    incr index
+  }
+  puts "clock_tree: pass $pass moved $moved launch buffers"
   if {$moved == 0} {
     break
   }
   refresh_parasitics
 }
+report_branches $branches "launches placed"
 
-# Pin buffers are added while a pin arrives short of its window
-for {set step 0} {$step < 8} {incr step} {
-  sta::worst_slack_cmd max
-  set short 0
-  foreach branch $branches {
-    lassign $branch id inst_name mterm target location
-    set pin [get_pins "$inst_name/$mterm"]
-    set time [lindex [pin_arrival $pin] 1]
-    if {$time < $target - $offset_window} {
-      clock_buffer $offset_buffer $pin clock_offset -location $location
+# Offset buffers are added ahead of the sinks while a branch is short by
+# more than half a buffer, then one buffer of each branch is resized to
+# the size that puts it closest to the plan. Every size is tried on all
+# branches at once. A branch still short by more than half a buffer
+# after the trim gets one more and the trim is repeated. The parasitics must be estimated
+# again after each size change, because replace_cell drops those of the
+# nets on the cell and the timer then sees them as bare.
+for {set round 0} {$round < 2} {incr round} {
+  set added 0
+  for {set step 0} {$step < 6} {incr step} {
+    update_refs
+    set short 0
+    foreach branch $branches {
+      if {[branch_offset $branch] >= [dict get $branch plan] - 8} {
+        continue
+      }
+      if {[dict get $branch id] eq "K5"} {
+        set pins [get_pins [dict get $branch group]/A]
+      } else {
+        set pins [pin_of [lindex [dict get $branch sinks] 0]]
+      }
+      clock_buffer $offset_buffer $pins clock_offset -location [dict get $branch place]
       incr short
+      incr added
     }
+    if {$short == 0} {
+      break
+    }
+    refresh_parasitics
   }
-  if {$short == 0} {
+
+  if {$round > 0 && $added == 0} {
     break
   }
+  set errors {}
+  foreach cell $trim_cells {
+    foreach branch $branches {
+      replace_cell [dict get $branch trim] $cell
+    }
+    refresh_parasitics
+    sta::find_timing
+    foreach branch $branches {
+      dict lappend errors [dict get $branch trim] $cell [expr {[branch_offset $branch] - [dict get $branch plan]}]
+    }
+  }
+  foreach branch $branches {
+    set best ""
+    foreach {cell error} [dict get $errors [dict get $branch trim]] {
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        set best [list $cell $error]
+      }
+    }
+    replace_cell [dict get $branch trim] [lindex $best 0]
+  }
   refresh_parasitics
+  report_branches $branches "trim round $round"
 }
 
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+update_refs
 foreach branch $branches {
-  lassign $branch id inst_name mterm target location driver
-  set time [lindex [pin_arrival [get_pins "$inst_name/$mterm"]] 1]
-  puts [format "clock_tree: %s %s/%s from %s: target %.1f arrival %.1f" $id $inst_name $mterm $driver $target $time]
+  set pins {}
+  foreach iterm [dict get $branch sinks] {
+    lappend pins [pin_of $iterm]
+  }
+  set times [group_times $pins]
+  set ref [dict get $::refs [dict get $branch clock]]
+  set sink [lindex [dict get $branch sinks] 0]
+  set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  if {[llength [dict get $branch sinks]] > 1} {
+    set name "[llength [dict get $branch sinks]] product registers from $name"
+  }
+  puts [format "clock_tree: %s %s plan %+d slow %+.1f fast %+.1f trim %s" [dict get $branch id] $name \
+          [dict get $branch plan] [expr {[dict get $times slow] - [dict get $ref slow]}] \
+          [expr {[dict get $times fast] - [dict get $ref fast]}] \
+          [[[$block findInst [dict get $branch trim]] getMaster] getName]]
 }
 
-# ----------------------------------------------------------------------
-# Product registers late (K5)
-# ----------------------------------------------------------------------
-# One buffer on each leaf net's product registers; a second layer is
-# added while their mean stays short of the plan.
-for {set layer 0} {$layer < 3} {incr layer} {
-  set arrivals [register_arrivals]
-  set mean [mean_arrival $arrivals clk_sol $product_pins]
-  set sum 0.0
-  set groups {}
-  foreach {pin time} [dict get $arrivals clk_sol] {
-    if {[dict exists $product_pins [get_full_name $pin]]} {
-      set sum [expr {$sum + $time}]
-      dict lappend groups [get_full_name [$pin net]] [get_full_name $pin]
-    }
-  }
-  set late [expr {$sum / [dict size $product_pins] - $mean}]
-  puts [format "clock_tree: K5 layer %d offset %.1f ps in %d groups" $layer $late [dict size $groups]]
-  if {$late >= $product_offset - $offset_window} {
-    break
-  }
-  dict for {net pins} $groups {
-    clock_buffer $offset_buffer [get_pins $pins] clock_offset
-  }
-  refresh_parasitics
+set stray [off_leaf_pins]
+if {[llength $stray]} {
+  set first [lindex $stray 0]
+  error "clock_tree: [llength $stray] register or gate clock pins off the leaves (first [[$first getInst] getName])"
 }
+puts "clock_tree: every register and gate clock pin hangs on a leaf"

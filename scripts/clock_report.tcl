@@ -89,7 +89,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   set parasitics "extracted, [file tail $::env(SPEF)]"
 } else {
+  # The tree is wired on M5 and M6, and the flow sizes it with M5's
+  # resistance, so the estimate does the same.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "ESTIMATED from placement (no SPEF given)"
 }
@@ -164,6 +167,7 @@ proc verdict {pass} {
 # The walk passes buffers, inverters and clock gates and stops at
 # flip-flops and macros. Clock gates are no registers to OpenSTA.
 set clocks    {clk_sol clk_rx clk_reg}
+set slew_rows {}
 set registers [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -285,10 +289,10 @@ foreach clock $clocks {
 # K5. Macro pins are judged one by one, K5 by its mean.
 set tolerance 15.0
 set groups {
-  K1 fakeregfile_128x64 wclk {^u_history_ram\d+\.u_macro$}          clk_rx   2 -40  "macro hold without buffers"
-  K2 fakeregfile_128x64 rclk {^u_history_ram\d+\.u_macro$}          clk_sol  2 -100 "early history read data"
-  K3 fakeregfile_32x46  rclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -100 "early bank read data"
-  K4 fakeregfile_32x46  wclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -40  "macro hold without buffers"
+  K1 fakeregfile_128x64 wclk {^u_history_ram\d+\.u_macro$}          clk_rx   2 -40 "macro write hold"
+  K2 fakeregfile_128x64 rclk {^u_history_ram\d+\.u_macro$}          clk_sol  2 -50 "history read setup"
+  K3 fakeregfile_32x46  rclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -50 "bank read address hold"
+  K4 fakeregfile_32x46  wclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -40 "macro write hold"
 }
 
 set rows {}
@@ -327,10 +331,10 @@ foreach {id master pin_name pattern clock count plan reason} $groups {
 }
 
 # K5 product registers of the solver MACs
-set plan   30
+set plan   -20
 set count  184
 set sinks  {u_solver.g_lane[*].u_mac.product[*]}
-set reason "multiplier stage time in the MAC loop"
+set reason "accumulate and write stage time after the MAC products"
 set found  [expr {[dict exists $products clk_sol] ? [dict size [dict get $products clk_sol]] : 0}]
 if {$found != $count} {
   lappend failures "K5 has $found timed product registers on clk_sol, want $count"
@@ -372,24 +376,56 @@ if {[catch {
 # ----------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------
-# Sign-off judges clock slew at the typical corner, so these figures are
-# for information.
-set scale [sta::time_sta_ui 1e-12]
+# Every register, gate and macro clock pin is held to the 60 ps clock pin
+# limit at the corner read here. The limit is judged at the typical
+# corner, so meeting it at the slow corner covers it. Buffer inputs are
+# listed for information.
+set scale      [sta::time_sta_ui 1e-12]
+set slew_limit 60.0
+
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) / $::scale}
+}
 
 puts ""
 puts [format "%-8s %18s %18s %18s %18s %7s" clock "buffer inputs" "gate pins" "register pins" "macro pins" other]
 foreach clock $clocks {
   set cells {}
+  set over  {}
+  set worst_pin  ""
+  set worst_slew 0.0
   foreach kind {buffer gate register macro} {
     set worst 0.0
     foreach pin [dict get $tree $clock $kind] {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set slew  [pin_slew $pin]
+      set worst [expr {max($worst, $slew)}]
+      if {$kind eq "buffer"} {
+        continue
+      }
+      if {$slew > $slew_limit} {
+        lappend over [get_full_name $pin]
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin  [get_full_name $pin]
+      }
     }
-    lappend cells [format "%6d %8.1f ps" [llength [dict get $tree $clock $kind]] [expr {$worst / $scale}]]
+    lappend cells [format "%6d %8.1f ps" [llength [dict get $tree $clock $kind]] $worst]
   }
   puts [format "%-8s %18s %18s %18s %18s %7d" $clock {*}$cells [dict get $others $clock]]
+  if {[llength $over]} {
+    lappend failures [format "slew %s %d clock pins over %.0f ps (worst %.1f ps at %s)" $clock [llength $over] \
+      $slew_limit $worst_slew $worst_pin]
+  }
+  lappend slew_rows [list $clock $worst_slew $worst_pin [llength $over]]
 }
 puts "Each column gives the pin count and the worst slew."
+puts ""
+foreach row $slew_rows {
+  lassign $row clock slew pin count
+  puts [format "%-8s worst clock pin slew %6.1f ps at %s, %d over %.0f ps  %s" $clock $slew $pin $count \
+    $slew_limit [verdict [expr {$count == 0}]]]
+}
 
 # ----------------------------------------------------------------------
 # Verdict
