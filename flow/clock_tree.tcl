@@ -14,6 +14,7 @@ set balance_buffer BUFx6f_ASAP7_75t_SL
 set launch_buffer  BUFx8_ASAP7_75t_SL
 set offset_buffer  BUFx4_ASAP7_75t_SL
 set group_buffer   BUFx8_ASAP7_75t_SL
+set pin_buffer     BUFx6f_ASAP7_75t_SL
 set balance_rounds 3
 set balance_window 25
 
@@ -153,25 +154,64 @@ proc group_times {pins} {
   return $sums
 }
 
-# insert_buffer crashes while making a name of its own, so every buffer
-# is named here.
-set ::clock_buffer_count 0
-proc clock_buffer {cell pins prefix args} {
-  incr ::clock_buffer_count
-  set name ${prefix}_$::clock_buffer_count
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net {*}$args
-  # The tool may add a suffix, so the buffer is found as the new driver.
-  set load [lindex $pins 0]
-  set net [[ord::get_db_block] findNet [get_full_name [$load net]]]
-  return [[[$net getFirstOutput] getInst] getName]
+# Edits are made in the database and only the nets they touch are
+# estimated again. A full estimate makes the timer redo every delay (40 s
+# a time here), and insert_buffer refuses a net edited since the last
+# full estimate (EST-0104).
+proc refresh_nets {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
 }
 
-proc refresh_parasitics {} {
-  estimate_parasitics -placement
+proc move_iterm {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  refresh_nets [list $old $net]
+}
+
+# A buffer of the given cell between the net of the loads and the loads
+set ::clock_buffer_count 0
+proc clock_buffer {cell loads prefix place} {
+  set block [ord::get_db_block]
+  incr ::clock_buffer_count
+  set name   ${prefix}_$::clock_buffer_count
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set scale  [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round([lindex $place 0] * $scale)}] [expr {round([lindex $place 1] * $scale)}]
+  $inst setPlacementStatus PLACED
+  set source [[lindex $loads 0] getNet]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  refresh_nets [list $source $net]
+  return $inst
+}
+
+proc resize {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  refresh_nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+}
+
+proc relocate {inst place} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round([lindex $place 0] * $scale)}] [expr {round([lindex $place 1] * $scale)}]
+  refresh_nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
 }
 
 proc microns {x y} {
-  list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $scale}] [expr {double($y) / $scale}]
 }
 
 proc distance {a b} {
@@ -271,18 +311,15 @@ foreach record $records {
     dict lappend leaves [dict get $record branch] [list [dict get $record net] [location [dict get $record driver]]]
   }
 }
-# Gate buffers go in before any register moves, because insert_buffer
-# on a net that was edited after the estimate stops with EST-0104.
 set gated 0
 foreach record $records {
   if {![is_leaf $record]} {
     foreach iterm [dict get $record gates] {
-      clock_buffer $gate_buffer [pin_of $iterm] clock_leaf -location [location [$iterm getInst]]
+      clock_buffer $gate_buffer [list $iterm] clock_leaf [location [$iterm getInst]]
       incr gated
     }
   }
 }
-refresh_parasitics
 
 set moved 0
 foreach record $records {
@@ -303,15 +340,13 @@ foreach record $records {
     if {$best eq ""} {
       error "clock_tree: no leaf in the branch of [[$iterm getInst] getName]"
     }
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
+    move_iterm $iterm [lindex $best 0]
     puts [format "clock_tree: %s/%s moved to leaf %s, %.0f um away" [[$iterm getInst] getName] \
             [[$iterm getMTerm] getName] [[lindex $best 0] getName] [lindex $best 1]]
     incr moved
   }
 }
 puts "clock_tree: $moved registers moved to leaves, $gated gates given leaf buffers"
-refresh_parasitics
 
 # ----------------------------------------------------------------------
 # Balance gated and free branches
@@ -354,9 +389,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       }
       set loads {}
       foreach {pin arrival} [dict get $leaf_pins $net] {
-        lappend loads [get_full_name $pin]
+        lappend loads [sta::sta_to_db_pin $pin]
       }
-      clock_buffer $balance_buffer [get_pins $loads] clock_balance
+      set driver [[[lindex $loads 0] getNet] getFirstOutput]
+      clock_buffer $balance_buffer $loads clock_balance [location [$driver getInst]]
       incr inserted
     }
   }
@@ -364,17 +400,18 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
-  refresh_parasitics
 }
 
 # ----------------------------------------------------------------------
 # Offset branches (K1 to K5)
 # ----------------------------------------------------------------------
 # Each macro clock pin gets a branch of its own: a launch buffer on an
-# upper tree net or the port net, placed at that net's driver, then
-# offset buffers at the pin. The product registers of each leaf get a
-# launch buffer on an upper net of their gated branch and a group buffer
-# at the registers, so that the trimmed buffer never drives registers.
+# upper tree net or the port net, placed at that net's driver, then an
+# offset buffer and a pin buffer at the pin. The product registers of
+# each leaf get a launch buffer on an upper net of their gated branch and
+# a group buffer at the registers. The trimmed buffer (the offset buffer,
+# or a group's launch buffer) never drives a clock pin, so its size
+# leaves the pin slew alone.
 set branches {}
 foreach {id master pin_name clock plan} $offset_plan {
   if {$master eq "product"} {
@@ -451,7 +488,7 @@ update_refs
 
 # Initial choice: the latest upper net whose arrival, plus an estimate of
 # the branch delay for its distance, stays at or before the plan.
-set base_delay  {macro 45 group 45}
+set base_delay  {macro 60 group 45}
 set ::wire_delay 0.25
 
 # Offsets of the upper nets, kept for one pass of choices
@@ -500,13 +537,8 @@ foreach branch $branches {
   }
   set candidate [lindex $best 0]
   set net [lindex $candidate 0]
-  if {$kind eq "macro"} {
-    [lindex [dict get $branch sinks] 0] connect $net
-  } else {
-    foreach iterm [dict get $branch sinks] {
-      $iterm disconnect
-      $iterm connect $net
-    }
+  foreach iterm [dict get $branch sinks] {
+    move_iterm $iterm $net
   }
   lset branches $index [dict set branch source $candidate]
   incr index
@@ -521,36 +553,33 @@ foreach branch $branches {
   if {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
     puts "clock_tree: [$driver getName] removed with its empty leaf"
+    set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    refresh_nets [list $input]
   }
 }
 
-# Buffers go in only once the new connections have parasitics.
-refresh_parasitics
 set index 0
 foreach branch $branches {
-  set pins {}
-  foreach iterm [dict get $branch sinks] {
-    lappend pins [pin_of $iterm]
-  }
+  set sinks [dict get $branch sinks]
+  set place [dict get $branch place]
+  set launch_place [lindex [dict get $branch source] 3]
   if {[dict get $branch id] eq "K5"} {
-    set group [clock_buffer $group_buffer $pins clock_group -location [dict get $branch place]]
-    set launch [clock_buffer $launch_buffer [get_pins $group/A] clock_launch \
-                  -location [lindex [dict get $branch source] 3]]
-    set trim $launch
-    dict set branch group $group
+    set last   [clock_buffer $group_buffer $sinks clock_group $place]
+    set launch [clock_buffer $launch_buffer [list [$last findITerm A]] clock_launch $launch_place]
+    set trim   $launch
   } else {
-    set trim [clock_buffer $offset_buffer $pins clock_offset -location [dict get $branch place]]
-    set launch [clock_buffer $launch_buffer [get_pins $trim/A] clock_launch \
-                  -location [lindex [dict get $branch source] 3]]
+    set last   [clock_buffer $pin_buffer $sinks clock_pin $place]
+    set trim   [clock_buffer $offset_buffer [list [$last findITerm A]] clock_offset $place]
+    set launch [clock_buffer $launch_buffer [list [$trim findITerm A]] clock_launch $launch_place]
   }
+  dict set branch last $last
   dict set branch launch $launch
   dict set branch trim $trim
   lset branches $index $branch
   incr index
 }
-refresh_parasitics
 
 proc branch_offset {branch} {
   set pins {}
@@ -590,12 +619,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set best [choose_source $branch $own]
     if {$best ne "" && [lindex $best 0 0] ne [lindex $source 0]} {
       set candidate [lindex $best 0]
-      set launch [$block findInst [dict get $branch launch]]
-      set input [$launch findITerm A]
-      $input disconnect
-      $input connect [lindex $candidate 0]
-      lassign [lindex $candidate 3] x y
-      $launch setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      set launch [dict get $branch launch]
+      move_iterm [$launch findITerm A] [lindex $candidate 0]
+      relocate $launch [lindex $candidate 3]
       lset branches $index [dict set branch source $candidate]
       incr moved
     }
@@ -605,7 +631,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$moved == 0} {
     break
   }
-  refresh_parasitics
 }
 report_branches $branches "launches placed"
 
@@ -613,9 +638,7 @@ report_branches $branches "launches placed"
 # more than half a buffer, then one buffer of each branch is resized to
 # the size that puts it closest to the plan. Every size is tried on all
 # branches at once. A branch still short by more than half a buffer
-# after the trim gets one more and the trim is repeated. The parasitics must be estimated
-# again after each size change, because replace_cell drops those of the
-# nets on the cell and the timer then sees them as bare.
+# after the trim gets one more and the trim is repeated.
 for {set round 0} {$round < 2} {incr round} {
   set added 0
   for {set step 0} {$step < 6} {incr step} {
@@ -625,19 +648,13 @@ for {set round 0} {$round < 2} {incr round} {
       if {[branch_offset $branch] >= [dict get $branch plan] - 8} {
         continue
       }
-      if {[dict get $branch id] eq "K5"} {
-        set pins [get_pins [dict get $branch group]/A]
-      } else {
-        set pins [pin_of [lindex [dict get $branch sinks] 0]]
-      }
-      clock_buffer $offset_buffer $pins clock_offset -location [dict get $branch place]
+      clock_buffer $offset_buffer [list [[dict get $branch last] findITerm A]] clock_offset [dict get $branch place]
       incr short
       incr added
     }
     if {$short == 0} {
       break
     }
-    refresh_parasitics
   }
 
   if {$round > 0 && $added == 0} {
@@ -646,9 +663,8 @@ for {set round 0} {$round < 2} {incr round} {
   set errors {}
   foreach cell $trim_cells {
     foreach branch $branches {
-      replace_cell [dict get $branch trim] $cell
+      resize [dict get $branch trim] $cell
     }
-    refresh_parasitics
     sta::find_timing
     foreach branch $branches {
       dict lappend errors [dict get $branch trim] $cell [expr {[branch_offset $branch] - [dict get $branch plan]}]
@@ -661,9 +677,8 @@ for {set round 0} {$round < 2} {incr round} {
         set best [list $cell $error]
       }
     }
-    replace_cell [dict get $branch trim] [lindex $best 0]
+    resize [dict get $branch trim] [lindex $best 0]
   }
-  refresh_parasitics
   report_branches $branches "trim round $round"
 }
 
@@ -686,7 +701,7 @@ foreach branch $branches {
   puts [format "clock_tree: %s %s plan %+d slow %+.1f fast %+.1f trim %s" [dict get $branch id] $name \
           [dict get $branch plan] [expr {[dict get $times slow] - [dict get $ref slow]}] \
           [expr {[dict get $times fast] - [dict get $ref fast]}] \
-          [[[$block findInst [dict get $branch trim]] getMaster] getName]]
+          [[[dict get $branch trim] getMaster] getName]]
 }
 
 set stray [off_leaf_pins]
