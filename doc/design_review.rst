@@ -33,8 +33,13 @@ DR-3   serious   A column-by-column solve takes about 724  Look-ahead schedule, 
 DR-4   serious   Floorplan regions overfilled, macro       Regions re-cut, bank columns 8.5 um,      Placement pictures of runs 02 and 03;
                  columns narrower than the macros.         history column 10.5 um.                   floorplan check of halos, spacing and
                                                                                                      orientation (passes in run 03).
-DR-5   serious   A 300 ps tree plus +40 ps offset and 15   K5 is +30 ps, tree built for 270 ps       Not covered yet: the clock tree with offsets
-                 ps tolerance exceeds 350 ps.              mean.                                     is not built.
+DR-5   serious   A 300 ps tree plus +40 ps offset and 15   K5 is now -20 ps, since the stage after   Insertion and offsets at both corners
+                 ps tolerance exceeds 350 ps.              the products is the tight one             (scripts/clock_report.tcl). Run 05: 277 ps
+                                                           (specification, section 9.1), so the      at SS with K5 at +30 ps. The clock tree
+                                                           latest sinks are plain registers. The     stage rebuilt on run 05's placement, with
+                                                           tree is built for a 270 ps mean.          estimated parasitics: 303 ps (run 05's
+                                                                                                     own tree 293 ps on that estimate), K5
+                                                                                                     -16.5 ps.
 DR-6   serious   A reset of clk_rx alone returns its copy  The register block resends the whole      Bench runs reset_rx, reset_reg and
                  of stride, phase and seed to defaults     configuration on every rising rx ready;   sweep_reg, with bursts at the programmed
                  while the registers keep the programmed   bursts are dropped until it arrives.      configuration after each reset.
@@ -79,11 +84,12 @@ R2-3   serious   Seed position and PRBS polynomial were    PRBS-15, seed at symb
 R2-4   minor     Input hold padding for 385 clk_rx inputs  None needed: the port budgets count from  Hold-buffer area and worst hold slack at
                  takes most of the 8% hold-buffer          the mean register arrival, so the first   each corner (scripts/hold_buffers.tcl),
                  allowance.                                stage stays on the balanced tree.         run 05.
-R3-1   serious   A scheduled offset is made of cell        Offsets are built against the slow        Offset table at both corners
-                 delays and shrinks with them at the fast  corner. K2 and K3 miss the tolerance at   (scripts/clock_report.tcl), run 05; the
-                 corner (ratio about 0.72), so -100 ps at  the fast corner and stay listed.          miss is listed in the README.
-                 SS reads about -72 ps at FF, outside the
-                 15 ps tolerance. No build meets -100 +-
-                 15 ps at both corners.
+R3-1   serious   A scheduled offset is made of cell        Each branch is built so that the mean of  Offset table at both corners
+                 delays and shrinks with them at the fast  its slow and fast offsets is the plan,    (scripts/clock_report.tcl). Run 05 missed
+                 corner (ratio about 0.72), so -100 ps at  and K2 and K3 are now -50 ps, whose       K2 and K3 at FF. The clock tree stage
+                 SS reads about -72 ps at FF, outside the  corner spread is about 8.5 ps. Read       rebuilt on run 05's placement: every
+                 15 ps tolerance. No build meets -100 +-   setup and read and write hold still       offset within 12 ps of its plan at SS
+                 15 ps at both corners.                    close at both corners (specification,     and FF, estimated. Extracted figures come
+                                                           sections 9.1 and 9.2).                    with the next full run.
 =====  ========  ========================================  ========================================  ============================================
 

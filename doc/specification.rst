@@ -1248,54 +1248,148 @@ with the area so that utilization stays near 53%: it is 126 um by 189 um.
 ==========================
 
 Offsets are given against the mean clock arrival at the registers of the same
-domain. Macro clock pins are clocked early, so that their 50 ps hold is met
-without buffers and their read data leaves early. The product registers of the
-solver MACs are clocked late, which gives the multiplier stage of the loop the
-time that the single-cycle accumulate stage does not need. Port registers
-carry no offset.
+domain, leaving out the product registers of K5. The macro clock pins are
+clocked early, so that the read data leaves early and the write and read
+inputs keep their hold time without buffers. The product registers of the
+solver MACs are clocked early too, because the accumulate and write stage
+after them is the tight one. Port registers carry no offset. Every offset must
+lie within 15 ps of its plan at the slow and at the fast corner.
 
-====  ========================================  ========  =======
-Id    Sinks                                     Clock     Plan
-====  ========================================  ========  =======
-K1    history ``wclk`` (2)                      clk_rx    -40 ps
-K2    history ``rclk`` (2)                      clk_sol   -100 ps
-K3    bank ``rclk`` (8)                         clk_sol   -100 ps
-K4    bank ``wclk`` (8)                         clk_sol   -40 ps
-K5    solver MAC product registers              clk_sol   +30 ps
-====  ========================================  ========  =======
+The offsets are listed in the following table.
 
-The tree is built for a mean insertion delay of at most 270 ps with LVT or
-SLVT clock buffers and clock wiring on M5 and M6. The latest group, K5 with
-its 15 ps tolerance, then stays under 320 ps against the 350 ps limit.
+====  ===================================  ========  =======  =============================================
+Id    Sinks                                Clock     Plan     Path that sets it
+====  ===================================  ========  =======  =============================================
+K1    history ``wclk`` (2)                 clk_rx    -40 ps   history write hold, fast corner
+K2    history ``rclk`` (2)                 clk_sol   -50 ps   history read data setup, slow corner
+K3    bank ``rclk`` (8)                    clk_sol   -50 ps   bank read address and enable hold, fast corner
+K4    bank ``wclk`` (8)                    clk_sol   -40 ps   bank write hold, fast corner
+K5    solver MAC product registers (184)   clk_sol   -20 ps   product to write word setup, slow corner
+====  ===================================  ========  =======  =============================================
 
-9.1 Tree Construction
+With K5 early, the latest sinks of each domain are its ordinary registers, so
+the insertion limit of 350 ps bounds the register tree alone. The tree is
+built for a mean insertion delay of at most 270 ps at the slow corner with
+SLVT clock buffers and clock wiring on M5 and M6.
+
+9.1 Timing Reasons
+------------------
+
+The values come from the extracted timing of run 05 (its final database with
+the slow and fast parasitics and the functional constraints), where K2 and K3
+were built at about -100 ps and K5 at +30 ps. A path launched at an offset pin
+loses setup slack ps for ps as the pin moves later and gains hold slack, and a
+path captured there does the reverse. The slacks under the new plan are
+estimated from run 05 by that shift at each corner, with the offsets that the
+clock tree stage built (section 9.2). The binding path of each group is
+listed in the following table (slacks in ps).
+
+====  =====================================================  ======  ========  =======  ========  =========
+Id    Path and check                                         Corner  Run 05    Run 05   New       Estimated
+                                                                     offset    slack    offset    slack
+====  =====================================================  ======  ========  =======  ========  =========
+K1    history 0 write data to ``wclk``, hold                 FF      -43.6     10.9     -44.5     12
+K2    history 0 read data to the regressor term word, setup  SS      -100.8    78.6     -56.8     35
+K2    history 1 read address to ``rclk``, hold               FF      -68.1     52.0     -42.0     26
+K3    bank 7 read data to a solver MAC operand, setup        SS      -93.1     107.9    -61.8     77
+K3    bank 7 read enable to ``rclk``, hold                   FF      -65.1     34.1     -39.5     9
+K4    bank 4 write enable to ``wclk``, hold                  FF      -16.9     6.2      -33.7     23
+K4    bank 3 write data to ``wclk``, hold                    FF      -28.4     10.1     -35.2     17
+K4    bank 7 write data to ``wclk``, setup                   SS      -42.9     310.6    -47.6     306
+K5    product to write word register, setup                  SS      +29.6     33.3     -16.5     79
+K5    multiplier stage into the products, setup              SS      +29.6     208.1    -16.5     162
+K5    product to the next scan flip-flop, hold               FF      +14.4     26.4     -18.2     -6
+K5    multiplier stage into the products, hold               FF      +14.4     10.0     -18.2     43
+====  =====================================================  ======  ========  =======  ========  =========
+
+K2 cannot be dropped, since the history read path would miss setup by 22 ps
+with no offset. An earlier read clock costs only the setup of the read
+inputs, which have more than 600 ps. K3 serves the hold of the bank read
+inputs, which falls to 9 ps and would need buffers with a plan later than
+about -36 ps. The write hold of K1 and K4 gains with every ps of earlier
+clock, and the write setup has more than 300 ps to spare. The MAC loop had
+33 ps of setup after the products and 208 ps before them with the late clock
+of the first plan, and the worst setup endpoint of run 05
+(``u_solver.write_word[2][43]``, -1.2 ps) lies after the products, so K5
+changes sign. The scan hops from a product register to the
+next flip-flop of its chain then need hold buffers at the fast corner, which
+the flow's hold repair inserts.
+
+9.2 Corner Spread
+-----------------
+
+An offset made of cell delays shrinks at the fast corner with them, while its
+wire delay does not. Run 05 measured the ratio of the fast to the slow offset
+at 0.70 to 0.73 for K2 to K4 and 0.49 for K5, and 1.16 to 1.25 for K1, whose
+branch is mostly wire. Each branch is therefore built so that the mean of its
+slow and fast offsets equals the plan. With a ratio r, a branch then reads
+2P/(1+r) at the slow corner and 2rP/(1+r) at the fast corner, each off the
+plan P by (1-r)/(1+r) of its size. For -50 ps at r = 0.71 that is 8.5 ps,
+which leaves 6.5 ps of the tolerance for the build and for routing. The first
+plan's -100 ps gives 17 ps, so no build could meet it at both corners (design
+review R3-1).
+
+The offsets built by the clock tree stage on run 05's placed database, with
+estimated parasitics, are listed in the following table (ps). Every one lies
+within 12 ps of its plan at both corners.
+
+====  ======  ============  ================  ================
+Id    Plan    Run 05 ratio  Slow corner       Fast corner
+====  ======  ============  ================  ================
+K1    -40     1.16 to 1.25  -33.0, -33.3      -44.5, -43.9
+K2    -50     0.71          -56.8, -61.0      -42.8, -42.0
+K3    -50     0.70 to 0.73  -56.6 to -61.8    -39.5 to -45.4
+K4    -40     0.66 to 0.72  -42.8 to -48.7    -33.6 to -36.3
+K5    -20     0.49          -16.5 (mean)      -18.2 (mean)
+====  ======  ============  ================  ================
+
+K5 now keeps its value at the fast corner, since its branches start high in
+the gated tree and carry more wire. Run 05's own clock tree database, read with
+the same estimate, lay within 4 ps of its extracted offsets for K2 and K3, 7 to
+9 ps later for K1, and 5 ps earlier to 13 ps later for K4, whose launch buffers
+then sat on register leaves that the route stage's repair changed. The
+estimate put its clk_sol insertion 16 ps above the extracted 277 ps.
+
+9.3 Tree Construction
 ---------------------
 
-The tree is built in three steps, all by query on the placed database.
+The tree is built in five steps, all by query on the placed database.
 
 1. Before CTS, the clock pins of the ten regfile macros are disconnected, so
    that the tree builder does not put them on a macro tree of their own. The
    tree is sized with the M5 wire resistance (19 ohm/um) instead of the
    platform's average of 51 ohm/um, from SLVT BUFx12 and BUFx16f buffers in
    clusters of up to 30 registers and 50 um.
-2. After CTS, leaf nets whose registers arrive more than 25 ps before the
-   domain's median leaf get a buffer at their driver. The gated lane and
+2. Every register and clock gate must hang on a leaf, a net driven by a
+   buffer that feeds no further buffer. The tree builder leaves an occasional
+   register on an upper net (in run 05 a tap port register sat 70 um from its
+   driver with 140 ps of slew) and hangs clock gates on its delay chains. Such
+   a register moves to the nearest leaf of its branch, and such a gate gets a
+   leaf buffer of its own.
+3. Leaf nets whose registers arrive more than 25 ps before the domain's median
+   leaf at the slow corner get a buffer at their driver. The gated lane and
    solver branches are balanced this way against the free branches.
-3. Each macro clock pin gets a branch of its own from the free tree net that
-   arrives closest before its target less a branch delay of 70 ps. A launch
-   buffer at that net's driver keeps the long branch off the registers'
-   leaves, and buffers at the pin add delay until the pin arrives within
-   6 ps of its target. A branch that lands late moves its launch buffer to
-   an earlier tree net. The product registers get one buffer on each of
-   their leaf nets, and a second layer while their mean offset stays short.
+4. Each macro clock pin, and the product registers of each leaf, get a branch
+   of their own. A launch buffer sits at the driver of an upper tree net (or
+   of the clock port), so that no leaf carries it. A macro pin ends on an
+   offset buffer and a BUFx6f pin buffer, and the product registers on a
+   BUFx8 group buffer, so that no small buffer drives a clock pin. The upper
+   net is chosen from its arrival and its distance to the sinks, and after a
+   first build each branch moves its launch buffer, with its location, to the
+   net that puts it just before the plan by its own measured delay. Buffers
+   are then added while a branch is short by more than 8 ps.
+5. One buffer of each branch (the offset buffer ahead of a macro's pin
+   buffer, or the launch buffer of a product group) is resized among the SLVT, LVT and RVT
+   buffers of strength 2 to 8 to bring the mean of the slow and fast offsets
+   closest to the plan. A branch still short by more than 8 ps gets one more
+   buffer and is trimmed again. The step stops the flow if any register or
+   gate clock pin is left off a leaf.
 
-Targets are set at the slow corner, against the late arrivals. A scheduled
-offset is made of cell delays, so at the fast corner it shrinks with them, by
-a factor of about 0.72 (design review R3-1). An offset of -100 ps at the
-slow corner therefore reads about -72 ps at the fast corner, outside the
-15 ps tolerance. The offsets of 40 ps stay inside it at both corners.
+Every register, clock gate and macro clock pin must have a slew of at most
+60 ps, the clock pin limit at the typical corner. The project's clock report
+reads it at the slow and fast corners in both modes.
 
-9.2 Input Hold
+9.4 Input Hold
 --------------
 
 The port budgets count from the mean register arrival of each domain, so an

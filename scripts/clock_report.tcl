@@ -289,10 +289,10 @@ foreach clock $clocks {
 # K5. Macro pins are judged one by one, K5 by its mean.
 set tolerance 15.0
 set groups {
-  K1 fakeregfile_128x64 wclk {^u_history_ram\d+\.u_macro$}          clk_rx   2 -40 "macro write hold"
-  K2 fakeregfile_128x64 rclk {^u_history_ram\d+\.u_macro$}          clk_sol  2 -50 "history read setup"
-  K3 fakeregfile_32x46  rclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -50 "bank read address hold"
-  K4 fakeregfile_32x46  wclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -40 "macro write hold"
+  K1 fakeregfile_128x64 wclk {^u_history_ram\d+\.u_macro$}          clk_rx   2 -40 "history write hold"
+  K2 fakeregfile_128x64 rclk {^u_history_ram\d+\.u_macro$}          clk_sol  2 -50 "history read data setup"
+  K3 fakeregfile_32x46  rclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -50 "bank read address and enable hold"
+  K4 fakeregfile_32x46  wclk {^g_bank\[\d+\]\.u_bank_ram\.u_macro$} clk_sol  8 -40 "bank write hold"
 }
 
 set rows {}
@@ -334,7 +334,7 @@ foreach {id master pin_name pattern clock count plan reason} $groups {
 set plan   -20
 set count  184
 set sinks  {u_solver.g_lane[*].u_mac.product[*]}
-set reason "accumulate and write stage time after the MAC products"
+set reason "product to write word setup"
 set found  [expr {[dict exists $products clk_sol] ? [dict size [dict get $products clk_sol]] : 0}]
 if {$found != $count} {
   lappend failures "K5 has $found timed product registers on clk_sol, want $count"
