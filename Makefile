@@ -38,6 +38,7 @@ FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
 CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/route.mk flow/fastroute.tcl
+ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_util.tcl
 FINAL_INPUTS     := flow/upper_metal_rc.tcl
 
 .PHONY: FORCE
@@ -61,7 +62,10 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	scripts/stamp.sh $@ $< $(ROUTE_INPUTS)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	scripts/stamp.sh $@ $< $(ECO_INPUTS)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	scripts/stamp.sh $@ $< $(FINAL_INPUTS)
 
 # ----------------------------------------------------------------------
@@ -90,17 +94,32 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) do-final
-	$(ORFS) do-gds
+# The ECO reads the routed database of the base variant and writes its
+# own as variant eco, from which the final report and GDS are made. With
+# no violation it copies the routed database unchanged.
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/vnle_trainer/eco
+
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_route.odb
 	touch $@
 
-.PHONY: synth floorplan place cts route final
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+	$(ORFS) FLOW_VARIANT=eco do-final
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+.PHONY: synth floorplan place cts route eco final
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # ======================================================================
@@ -179,7 +198,7 @@ ci: model xprop bench mutants coverage place check-floorplan check-floorplan-bad
 SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_ARGS ?=
 MEASURE_DIR  ?= build/measure
-FINAL_DB     := $(RESULTS)/6_final.odb
+FINAL_DB     := $(ECO_RESULTS)/6_final.odb
 OPENROAD_RUN := openroad -exit -no_splash -threads 4
 
 .PHONY: signoff-run measure signoff

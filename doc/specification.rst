@@ -1312,7 +1312,8 @@ parasitics, and after global routing on global-route parasitics. Each
 repair must leave the slack that extraction of the routed block later takes
 away. The margins were measured on run 05, whose stage databases were timed
 one corner a session, as sign-off times them, with the constraints of both
-modes (``scripts/stage_slack.tcl``). The worst slack at each stage was as
+modes (``scripts/stage_slack.tcl``, with the predictions below from
+``scripts/repair_margins.py``). The worst slack at each stage was as
 follows (ps).
 
 =========================================  ========  ========  ========  ========
@@ -1357,6 +1358,12 @@ routing, so their repair is left to the global-route stage. The hold margin
 of 15 ps adds about 1,400 endpoints to the tree's hold repair. At about one
 buffer each, the hold buffers grow from 3.04% to about 4% of the cell area,
 against the limit of 8%.
+
+What remains after routing is repaired by the ECO stage on the extracted
+parasitics of the routed block, to 5 ps of setup and of hold. Only the nets
+that it adds or reroutes are then estimated. On run 05 its 13 hold buffers
+and one threshold swap read the same slack before and after their routing
+(setup 13.9 ps, hold 5.1 ps with both corners loaded).
 
 10. Floorplan
 =============

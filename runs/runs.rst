@@ -23,4 +23,6 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 04     ec70bd0  detailed place  +3        0           -12        .         .    12,387 (52%)   reference placement
 05     ec70bd0  detailed route  -1.2      -2.2        -0.7       0         222  11,462 (54%)   own SLVT tree and offsets
                                                                                                first full sign-off run
+05     ec70bd0  ECO on route    +13.9     0           +4.6       .         .    .              ECO stage kept, repair
+                                                                                               margins 10 and 15 ps
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

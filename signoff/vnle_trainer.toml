@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/vnle_trainer/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vnle_trainer/base/6_final.odb"
-gds   = "build/flow/results/asap7/vnle_trainer/base/6_final.gds"
+odb   = "build/flow/results/asap7/vnle_trainer/eco/6_final.odb"
+gds   = "build/flow/results/asap7/vnle_trainer/eco/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

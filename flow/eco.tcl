@@ -1,0 +1,148 @@
+# ======================================================================
+# eco.tcl  Setup and hold fixes on the routed database
+# ======================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_util.tcl
+load_design $::env(ECO_SOURCE)/5_route.odb $::env(ECO_SOURCE)/5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+# eco_extract.tcl extracts the routed block in a session of its own,
+# because the extraction stays in the database that it runs on. A
+# sign-off run's SPEF files can be read instead. ASAP7 has one rule set,
+# so both corners read the same SPEF.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  set spef_files [list slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef]
+} else {
+  set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  set spef_files [list slow $spef fast $spef]
+}
+
+# The port budgets count from the mean register arrival, so the
+# constraints are read with the parasitics in place, and the parasitics
+# again after them for the port loads.
+eco_read_parasitics $spef_files
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+eco_read_parasitics $spef_files
+
+lassign [eco_slack] setup_before hold_before setup_count hold_count
+puts [format "eco: before the edits setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
+        $setup_before $setup_count $hold_before $hold_count]
+
+# ----------------------------------------------------------------------
+# Nothing to fix
+# ----------------------------------------------------------------------
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "eco: no violation, the routed database is copied unchanged"
+  foreach file {5_route.odb 5_route.sdc} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE)/$file $::env(RESULTS_DIR)/$file
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------
+set cells_before [eco_cells]
+set nets_before  [eco_nets]
+
+# Cells are resized and buffers inserted in the space of the fillers,
+# which are placed again once the changed nets are routed.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Setup first by threshold swaps, which keep each cell's footprint and
+# wiring, then hold by buffers. Setup is checked again, since a hold
+# buffer can load a critical net. The margins cover the new nets, which
+# are estimated until the block is extracted again.
+set setup_margin 5
+set hold_margin  5
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+}
+if {$hold_before < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+if {[sta::worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+}
+
+lassign [eco_slack] setup_edited hold_edited
+puts [format "eco: after the edits setup %.2f ps, hold %.2f ps (new nets estimated)" $setup_edited $hold_edited]
+if {$setup_edited < 0.0 || $hold_edited < 0.0} {
+  puts "eco: WARNING the edits left violations"
+}
+
+# ----------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------
+# Every cell that the edits left alone is locked, so the legalizer moves
+# only new cells and those whose size changed, and the wiring of the
+# rest stays valid.
+set movable [eco_changed_cells $cells_before]
+set locked  [eco_lock_others $movable]
+detailed_placement
+eco_unlock $locked
+check_placement -verbose
+puts "eco: [llength $movable] new or resized cells placed, [llength $locked] cells locked"
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+# A net keeps its wiring only if its pins and their cells are exactly as
+# routed. The others lose their wires, and the incremental global route
+# gives them guides for the detailed router.
+set touched [eco_touched_nets $cells_before $nets_before]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: wiring of [llength $touched] nets removed"
+
+# Threshold swaps alone change no wire, and the router is skipped.
+if {[llength $touched]} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  eco_check_guides $touched
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set markers [eco_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  puts "eco: $markers router markers after detailed routing"
+  if {$markers > 0} {
+    error "eco: detailed routing left $markers markers"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Fill and supply
+# ----------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# ----------------------------------------------------------------------
+# Slack of the result
+# ----------------------------------------------------------------------
+# The database is written first, so that this extraction stays out of it.
+set spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+eco_read_parasitics [list slow $spef fast $spef]
+lassign [eco_slack] setup_after hold_after setup_count hold_count
+puts [format "eco: after routing setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
+        $setup_after $setup_count $hold_after $hold_count]

@@ -26,8 +26,8 @@ extracted layout of run 05, unless the row says otherwise.
 | Solve, start to done | 600 cycles planned | 556 | `make model`, commit ec70bd0 |
 | Pass-through latency | exactly 5 clk_rx cycles | 5 in every cycle of every run | bench, always-on check |
 | Size | about 51,000 cells (bar: 102,000) | 80,320 after synthesis | sign-off `size`, run 05 |
-| Setup, 900 MHz and 777.6 MHz at SS | slack at least 0 | -1.2 ps at 2 of 20,888 endpoints (clk_sol, SS); TT +309 ps, FF +458 ps | sign-off `slack`, run 05 |
-| Hold at SS and FF | slack at least 0 | -0.7 ps at 1 endpoint at FF (a scan path); +2.4 ps at SS | sign-off `slack`, run 05 |
+| Setup, 900 MHz and 777.6 MHz at SS | slack at least 0 | +13.9 ps after the ECO (before it -1.2 ps at 2 of 20,888 endpoints, clk_sol); TT +313 ps, FF +458 ps | sign-off `slack` with `--only timing,routing`, run 05 with the ECO |
+| Hold at SS and FF | slack at least 0 | +4.6 ps at FF and +5.7 ps at SS after the ECO (before it -0.7 ps at 1 endpoint at FF, a scan path) | sign-off `slack` with `--only timing,routing`, run 05 with the ECO |
 | Insertion delay per domain | at most 350 ps | SS: 277 (clk_sol), 185 (clk_rx), 76 (clk_reg) ps; FF: 180, 131, 49 ps | `make measure`, run 05 |
 | Skew outside the offsets | at most 80 ps | SS: 54.5, 54.4, 4.0 ps; FF: 58.7, 57.0, 4.6 ps | `make measure`, run 05 |
 | Offsets K1 to K5 | within 15 ps of plan at every corner | SS: 18 of 20 macro pins and K5 (+29.6) inside; bank 4 rclk -81.5, wclk -24.0. FF: K1 inside, K2 and K3 -60 to -72 (outside), K4 5 of 8 inside, K5 +14.4 | `make measure`, run 05; design review R3-1 |
@@ -47,7 +47,8 @@ Closed: the specification and interface specification (`doc/`), the reference mo
 full-size RTL (`rtl/`, frozen), the self-checking bench with 11 runs (`tb/`), unit benches
 (`tests/`), constraints for modes `func` and `shift` (`constraints/`), and the flow from synthesis to
 GDS with floorplan, power grid, scan, the project's clock tree with its scheduled offsets and
-routing (`flow/`). An ECO on the routed database was tried in run 05 and not kept (its record, section 4).
+routing (`flow/`), and an ECO stage that repairs setup and hold on the routed database and routes only
+the nets it changed (`make eco`). On run 05 it closed the last setup and hold misses (its record).
 
 Open, each in `signoff/pending` with its figure:
 
@@ -81,7 +82,7 @@ placement with its own checks, the floorplan and scan check (and its failure on 
 | `make xprop` | four-state Icarus simulation of the RTL: no control output unknown after reset, and a failure without reset |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, redone when their inputs' content changes; `final` also writes the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, redone when their inputs' content changes; `eco` repairs timing on the extracted routed database and writes variant `eco`, from which `final` writes the final database and GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
