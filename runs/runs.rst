@@ -25,4 +25,6 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                first full sign-off run
 05     ec70bd0  ECO on route    +13.9     0           +4.6       .         .    .              ECO stage kept, repair
                                                                                                margins 10 and 15 ps
+06     acdf89a  detailed route  +14.5     0           +5.2       0         0    11,754 (56%)   grid, rtl, scan ports and
+                                                                                               margins pass sign-off
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
