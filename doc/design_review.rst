@@ -10,7 +10,7 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
-R2-1 to R2-4 from a second one, and R3-1 from the clock tree runs. A finding
+R2-1 to R2-4 from a second one, and R3-1 to R3-7 from the layout runs. A finding
 whose cover is not yet in place says so.
 
 1. Findings
@@ -28,26 +28,26 @@ DR-1   serious   Rows j and j+8 share a bank, so the       The pivot row is copi
 DR-2   serious   Back substitution reads y(i) and L(10,    y is kept in 18 solver registers.         Same model assertion and solver unit bench.
                  i) from one bank for column 10.
 DR-3   serious   A column-by-column solve takes about 724  Look-ahead schedule, shown cycle by       Model: 556 cycles. Bench: training_cycles
-                 cycles, 2,734 in all.                     cycle in the model before the RTL.        2,624 on the RTL. Not yet measured on a
-                                                                                                     netlist.
+                 cycles, 2,734 in all.                     cycle in the model before the RTL.        2,624 on the RTL, and 2,624 (2,625 in
+                                                                                                     late-start runs) on the final netlist of
+                                                                                                     run 07 (sign-off gatesim).
 DR-4   serious   Floorplan regions overfilled, macro       Regions re-cut, bank columns 8.5 um,      Placement pictures of runs 02 and 03;
                  columns narrower than the macros.         history column 10.5 um.                   floorplan check of halos, spacing and
                                                                                                      orientation (passes in run 03).
 DR-5   serious   A 300 ps tree plus +40 ps offset and 15   K5 is now -20 ps, since the stage after   Insertion and offsets at both corners
-                 ps tolerance exceeds 350 ps.              the products is the tight one             (scripts/clock_report.tcl). Run 05: 277 ps
-                                                           (specification, section 9.1), so the      at SS with K5 at +30 ps. The clock tree
-                                                           latest sinks are plain registers. The     stage rebuilt on run 05's placement, with
-                                                           tree is built for a 270 ps mean.          estimated parasitics: 303 ps (run 05's
-                                                                                                     own tree 293 ps on that estimate), K5
-                                                                                                     -16.5 ps.
+                 ps tolerance exceeds 350 ps.              the products is the tight one             (scripts/clock_report.tcl). Run 07,
+                                                           (specification, section 9.1), so the      extracted: clk_sol 306 ps at SS and 199 ps
+                                                           latest sinks are plain registers. The     at FF, K5 -17.6 ps at SS and -19.6 ps at FF.
+                                                           tree is built for a 270 ps mean.
 DR-6   serious   A reset of clk_rx alone returns its copy  The register block resends the whole      Bench runs reset_rx, reset_reg and
                  of stride, phase and seed to defaults     configuration on every rising rx ready;   sweep_reg, with bursts at the programmed
                  while the registers keep the programmed   bursts are dropped until it arrives.      configuration after each reset.
                  values.
 DR-7   serious   Clock gates closed during reset, so       Every gate is enabled while its domain    Bench checks that no strobe comes without a
-                 gated flops keep their power-up state.    is in reset.                              burst after random starts. Gate-level
-                                                                                                     simulation and the four-state top-level
-                                                                                                     simulation are not run yet.
+                 gated flops keep their power-up state.    is in reset.                              burst after random starts. The four-state
+                                                                                                     simulation (make xprop) on the RTL, and
+                                                                                                     sign-off gatesim on the final netlist of
+                                                                                                     run 07.
 DR-8   serious   rx reset clears the owned synchronizer    Synchronizer flops carry no reset;        Bench runs reset_rx and sweep_rx: an rx
                  and a new burst overwrites a history      capture waits for owned low after its     reset during training, a burst right after
                  still read.                               reset.                                    it is dropped, and the training gives the
@@ -82,14 +82,46 @@ R2-3   serious   Seed position and PRBS polynomial were    PRBS-15, seed at symb
                  open, so software and block could         word, reference of window n at symbol 64  and 63 against the model.
                  disagree by the phase.                    x stride x n + phase.
 R2-4   minor     Input hold padding for 385 clk_rx inputs  None needed: the port budgets count from  Hold-buffer area and worst hold slack at
-                 takes most of the 8% hold-buffer          the mean register arrival, so the first   each corner (scripts/hold_buffers.tcl),
-                 allowance.                                stage stays on the balanced tree.         run 05.
+                 takes most of the 8% hold-buffer          the mean register arrival, so the first   each corner (scripts/hold_buffers.tcl). Run
+                 allowance.                                stage stays on the balanced tree.         07: 3.49% of cell area, of which 29.6% on
+                                                                                                     clk_rx input paths; worst hold +4.4 ps at
+                                                                                                     FF.
 R3-1   serious   A scheduled offset is made of cell        Each branch is built so that the mean of  Offset table at both corners
-                 delays and shrinks with them at the fast  its slow and fast offsets is the plan,    (scripts/clock_report.tcl). Run 05 missed
-                 corner (ratio about 0.72), so -100 ps at  and K2 and K3 are now -50 ps, whose       K2 and K3 at FF. The clock tree stage
-                 SS reads about -72 ps at FF, outside the  corner spread is about 8.5 ps. Read       rebuilt on run 05's placement: every
-                 15 ps tolerance. No build meets -100 +-   setup and read and write hold still       offset within 12 ps of its plan at SS
-                 15 ps at both corners.                    close at both corners (specification,     and FF, estimated. Extracted figures come
-                                                           sections 9.1 and 9.2).                    with the next full run.
+                 delays and shrinks with them at the fast  its slow and fast offsets is the plan,    (scripts/clock_report.tcl). Run 07,
+                 corner (ratio about 0.72), so -100 ps at  and K2 and K3 are now -50 ps, whose       extracted: every offset within 15 ps at FF;
+                 SS reads about -72 ps at FF, outside the  corner spread is about 8.5 ps. Read       at SS 17 of 20 macro pins and K5 inside, K1
+                 15 ps tolerance. No build meets -100 +-   setup and read and write hold still       (-21.4 and -21.8 ps) and bank 7 K3 (-68.7
+                 15 ps at both corners.                    close at both corners (specification,     ps) outside, listed in the README. The
+                                                           sections 9.1 and 9.2).                    branches are trimmed on estimated
+                                                                                                     parasitics.
+R3-2   serious   The tree builder hung a register on an    The clock tree script moves every         Clock pin slew of every pin at each corner
+                 upper tree net 70 um from its driver,     register and gate clock pin that is not   and mode (scripts/clock_report.tcl, which
+                 and its clock pin slew read 140 ps at TT  on a leaf to the nearest leaf, and stops  fails on the damaged case clock_slew_bad);
+                 against 60 ps (run 05).                   the flow if one is left off a leaf.       sign-off clocks, run 07.
+R3-3   serious   Synthesis recoded the lane selects        Register arrays are packed and written    Sign-off rtl: 0 of 9,912 registers fail in
+                 one-hot and turned the unpacked register  by compare, and synthesis runs with       run 06 and run 07.
+                 arrays of the solver into memories, so    -nofsm.
+                 2,868 registers had no partner in the
+                 RTL. A 5-word array with a 3-bit index
+                 became 8 words, 144 flip-flops without
+                 function.
+R3-4   minor     The scan ports were stitched after the    Every scan port gets the port buffer      make check-scan-ports with its damaged case;
+                 flow had buffered the ports, so 13 scan   cell after stitching.                     sign-off electrical, runs 06 and 07.
+                 ports met logic directly.
+R3-5   serious   The grid's M5 to M8 via stacks left M6    Straps on both layers of every via from   Sign-off drc and ir: no rule failure and
+                 and M7 pads wider than the rules allow    M5 up, own M5 to M7 straps over each      0.88% in run 06, and run 07.
+                 (222 DRC failures), and the banks drew    macro, and M8 and M9 at a 5.4 um pitch.
+                 their current over their M4 rails alone
+                 (IR drop 3.79%).
+R3-6   serious   Repairs with no setup margin and 10 ps    Margins of 10 ps setup and 15 ps hold at  Sign-off slack in runs 06 and 07; the ECO
+                 of hold margin left -1.2 ps of setup and  the tree and global-route repairs, and    stage on run 05's routed database (its run
+                 -0.7 ps of hold after extraction (run     an ECO stage on the extracted routed      record).
+                 05).                                      database for what remains.
+R3-7   minor     The 15 ps hold margin and -nofsm grew     None in this release. Fewer hold          scripts/outline.tcl in make measure, which
+                 the cell area, so sign-off's utilization  buffers, with a smaller margin where the  fails on it in run 07.
+                 reads about 56% against the outline       ECO stage repairs the rest, would
+                 script's bound of 55%. A core for 53%     restore it.
+                 would need a die above the 25,200 um2
+                 goal.
 =====  ========  ========================================  ========================================  ============================================
 

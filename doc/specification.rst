@@ -1405,7 +1405,7 @@ the time of its clock edge. Hold at the ports then needs only the margin of
 the register's hold time and the 8 ps uncertainty, and the first stage is
 left on the balanced tree with the other port registers.
 
-9.3 Timing Repair Margins
+9.5 Timing Repair Margins
 -------------------------
 
 Timing is repaired twice before routing: after the tree on placement
@@ -1645,12 +1645,12 @@ voltage files of either tool.
 
 Every flip-flop except those of the reset synchronizers is on a scan chain.
 Chains do not cross clock domains, so no lockup latches are needed. The plan
-had 16 chains. The design has 10,125 scan flip-flops, 2,511 in clk_rx,
-7,414 in clk_sol and 200 in clk_reg, so under the 500-flop limit the scan
-port is 24 chains wide: chains 0 to 5 in clk_rx, 6 to 22 in clk_sol and 23 in
+had 16 chains. The design has 9,900 scan flip-flops, 2,509 in clk_rx,
+7,191 in clk_sol and 200 in clk_reg (run 07), so under the 500-flop limit the
+scan port is 24 chains wide: chains 0 to 5 in clk_rx, 6 to 22 in clk_sol and 23 in
 clk_reg. Flip-flops are swapped for SDFH cells after the floorplan and
-stitched by placement after global placement. Chains hold 200 to 437
-flip-flops (run 04). ``scan_en`` opens every clock gate and ``test_mode`` bypasses the
+stitched by placement after global placement. Chains hold 200 to 423
+flip-flops (run 07). ``scan_en`` opens every clock gate and ``test_mode`` bypasses the
 reset synchronizers.
 
 13. Testbench

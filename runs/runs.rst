@@ -27,4 +27,6 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                margins 10 and 15 ps
 06     acdf89a  detailed route  +14.5     0           +5.2       0         0    11,754 (56%)   grid, rtl, scan ports and
                                                                                                margins pass sign-off
+07     21b35d9  sign-off        +16.7     0           +4.4       0         0    11,738 (56%)   SIGNOFF PASS from a clean
+                                                                                               clone; release 1.0
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
