@@ -9,58 +9,72 @@ the equalizer. The 384-bit sample bus passes through with a fixed latency of 5 c
 request/acknowledge port on clk_reg (100 MHz) sets stride, phase, seed and loading. Ten kit
 register-file macros hold the window history (2) and the correlation banks (8).
 
-![Routed layout of run 05, signal metals M2 to M7](runs/run05/layout.png)
+![Routed layout of run 07, signal metals M2 to M7](runs/run07/layout.png)
 
-The design is **not signed off**. Run 05 took it through the project's clock tree, routing and
-GDS, and `signoff run` ends in SIGNOFF OPEN, with the misses listed in `signoff/pending`.
-The RTL is frozen at the content of commit ec70bd0 (runs/run05_clock_route.rst, section 6).
+**Release 1.0** is the layout of run 07, built by `make signoff` in a fresh clone of commit
+21b35d9 with an empty build folder (runs/run07_closing.rst; release notes in
+doc/release_notes.rst). `signoff run` gives **SIGNOFF PASS** on run 07, with 28 checks passed and nothing pending, so the
+block is signed off by the project's sign-off command. `make signoff` still exits with an error,
+because two of the project's own target scripts in `make measure` fail on run 07: three scheduled
+offsets at SS (the two history `wclk` pins and bank 7 `rclk`), and the utilization by sign-off's
+count (55.6% against the outline script's 51% to 55%). Both are listed below and in the design
+review (R3-1, R3-7).
 
 ## Targets and results
 
-Figures name the run or check that produced them. Timing figures are from `signoff run` on the
-extracted layout of run 05, unless the row says otherwise.
+Every figure below is from run 07: `signoff run` on its extracted layout, or the project's own
+scripts in `make measure` on its final database with the parasitics of that sign-off run.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Run 07 | Source |
 |---|---|---|---|
-| Training budget, last window to `tap_strobe` | at most 2,688 clk_sol cycles | 2,624 on the RTL and on the final netlist | bench and gatesim `training_cycles`, run 05 |
-| Solve, start to done | 600 cycles planned | 556 | `make model`, commit ec70bd0 |
+| Training budget, last window to `tap_strobe` | at most 2,688 clk_sol cycles | 2,624 on the RTL; 2,624 (2,625 in late-start runs) on the final netlist | bench `training_cycles`; sign-off `gatesim` logs |
+| Solve, start to done | 600 cycles planned | 556 | `make model` |
 | Pass-through latency | exactly 5 clk_rx cycles | 5 in every cycle of every run | bench, always-on check |
-| Size | about 51,000 cells (bar: 102,000) | 80,320 after synthesis | sign-off `size`, run 05 |
-| Setup, 900 MHz and 777.6 MHz at SS | slack at least 0 | +13.9 ps after the ECO (before it -1.2 ps at 2 of 20,888 endpoints, clk_sol); TT +313 ps, FF +458 ps | sign-off `slack` with `--only timing,routing`, run 05 with the ECO |
-| Hold at SS and FF | slack at least 0 | +4.6 ps at FF and +5.7 ps at SS after the ECO (before it -0.7 ps at 1 endpoint at FF, a scan path) | sign-off `slack` with `--only timing,routing`, run 05 with the ECO |
-| Insertion delay per domain | at most 350 ps | SS: 277 (clk_sol), 185 (clk_rx), 76 (clk_reg) ps; FF: 180, 131, 49 ps | `make measure`, run 05 |
-| Skew outside the offsets | at most 80 ps | SS: 54.5, 54.4, 4.0 ps; FF: 58.7, 57.0, 4.6 ps | `make measure`, run 05 |
-| Offsets K1 to K5 | within 15 ps of plan at every corner | SS: 18 of 20 macro pins and K5 (+29.6) inside; bank 4 rclk -81.5, wclk -24.0. FF: K1 inside, K2 and K3 -60 to -72 (outside), K4 5 of 8 inside, K5 +14.4 | `make measure`, run 05; design review R3-1 |
-| Hold buffers | under 8% of cell area | 3.04% (4,828 buffers); worst hold +2.4 ps at SS, -0.7 ps at FF | `make measure`, run 05 |
-| SLVT share | at most 25% of cells | 7.34% of logic cells | `make measure`, run 05 |
-| Outline | about 1.5:1, 53% utilization | 126 x 189 um core, aspect 1.500, 51.7% (sign-off counts 54.5%) | `make measure`, run 05 |
-| Static IR drop | at most 3% per rail | VDD 3.79%, VSS 3.30% (at the bank macros) | sign-off `ir`, run 05 |
-| DRC | no class of error beyond a stock block's | M6.W.2 191 and V7.M7.EN.1 31 markers in 52 of 260 windows, at the power grid's via stacks (read from the marker positions) | sign-off `drc`, run 05 |
-| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 437; a pattern flushes through all 24, and a cut chain fails alone | run 04, `make scan-flush` |
-| No control output unknown after reset | four-state simulation | passes on the RTL; not run on a netlist | `make xprop` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 27 of 30 and 17 of 20, 6 survivors listed; lines 97.3%, branches 95.2% | sign-off `mutants`, `coverage`, run 05 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN | run 05 |
+| Size | about 51,000 cells (bar: 102,000) | 82,214 after synthesis, 87,662 placed | sign-off `size` |
+| Setup, 900 MHz and 777.6 MHz | slack at least 0 | +16.7 ps at SS (func); TT +307.8 ps, FF +439.1 ps; shift +464.5 ps at SS | sign-off `slack` |
+| Hold at SS and FF | slack at least 0 | +4.4 ps at FF (func and shift), +14.7 ps at SS | sign-off `slack` |
+| Insertion delay per domain | at most 350 ps | SS: 306.1 (clk_sol), 171.9 (clk_rx), 75.7 (clk_reg) ps; FF: 198.7, 118.0, 49.1 ps | `make measure` |
+| Skew outside the offsets | at most 80 ps | SS: 51.9, 39.5, 4.5 ps; FF: 52.9, 41.2, 5.2 ps | `make measure`; sign-off `clocks` |
+| Clock pin slew | at most 60 ps at TT | 55.8 ps (`g_lane[7].u_lane.held_b[0]`) | sign-off `clocks` |
+| Offsets K1 to K5 | within 15 ps of plan at every corner | FF: all 20 macro pins and K5 inside. SS: 17 of 20 and K5 (-17.6 ps) inside; **missed**: K1 history `wclk` -21.4 and -21.8 ps (plan -40), K3 bank 7 `rclk` -68.7 ps (plan -50) | `make measure`; offset table in the specification's layout results |
+| Hold buffers | under 8% of cell area | 3.49% (5,680 buffers), 29.6% of them on clk_rx input paths | `make measure` (`scripts/hold_buffers.tcl`) |
+| SLVT share | at most 25% of cells | 8.35% of logic cells | `make measure` |
+| Outline | 1.5:1 at 53% utilization, die at most 25,200 um2 | 126.0 x 189.0 um core, aspect 1.500, die 24,499 um2; 52.9% of the core less macros, and **55.6% by sign-off's count, above the outline script's 55%** | `make measure`; sign-off `goals` |
+| Static IR drop | at most 3% per rail | 0.79% (5.5 mV) | sign-off `ir` |
+| DRC | no class of error beyond a stock block's | no rule failure (35,857 markers in the stock classes) | sign-off `drc` |
+| Routing | no marker, nothing above M7 | 0 router markers, 505,167 um of signal wire | sign-off `routing` |
+| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 423; a pattern flushes through all 24, and a cut copy of chain 12 fails in that chain alone | `make scan-flush` |
+| No control output unknown after reset | four-state simulation | passes on the RTL, and fails as it must without reset | `make xprop` |
+| Mutants, coverage | at least 85% of mutants, 70% in control logic; 90% of lines and branches | 27 of 30 (90%) and 17 of 20 in control (85%); lines 97.4%, branches 95.2% | sign-off `mutants`, `coverage` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off, run 07 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification (`doc/`), the reference model (`model/`), the
-full-size RTL (`rtl/`, frozen), the self-checking bench with 11 runs (`tb/`), unit benches
-(`tests/`), constraints for modes `func` and `shift` (`constraints/`), and the flow from synthesis to
-GDS with floorplan, power grid, scan, the project's clock tree with its scheduled offsets and
-routing (`flow/`), and an ECO stage that repairs setup and hold on the routed database and routes only
-the nets it changed (`make eco`). On run 05 it closed the last setup and hold misses (its record).
+Closed in run 07, each by the sign-off check named: register correspondence between RTL and netlist
+(`rtl`), the power grid's drop and rules (`ir` 0.79%, `drc`), setup and hold (`slack`), clock pin slew
+and port skew (`clocks`), and the scan port buffers (`electrical`). The specification, interface
+specification and reference model (`doc/`, `model/`), the RTL (`rtl/`), the bench and unit benches
+(`tb/`, `tests/`), constraints for modes `func` and `shift` (`constraints/`), the flow from synthesis
+to GDS with floorplan, power grid, scan, the project's clock tree and its offsets, routing and the
+ECO stage (`flow/`), and the hand-off views (`make handoff`) are in this release.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- Static IR drop over 3% at the bank macros, and DRC markers (M6.W.2, V7.M7.EN.1) at the M5 to M8
-  via stacks of the power grid. Both need a change of the grid, at the floorplan stage, and a new run.
-- The `rtl` check's register comparison between the RTL and the final netlist.
-- Offsets K2 and K3 at the fast corner. An offset made of cell delays shrinks with them, so -100 ps
-  at SS reads about -70 ps at FF (design review R3-1).
-- The size is 1.6 times the planned 51,000 cells, mostly in the solver, and the core was grown to
-  keep 53% utilization.
+- Offsets at SS: K1 (history `wclk`, plan -40 ps) lands at -21.4 and -21.8 ps and K3 bank 7 `rclk`
+  (plan -50 ps) at -68.7 ps, outside the 15 ps tolerance. At FF every offset is inside. The clock
+  tree script builds each branch on estimated parasitics, and extraction moved these three by 12 to
+  19 ps (design review R3-1).
+- Outline: 55.6% by sign-off's count of cells, taps and macros over the core, against the outline
+  script's 51% to 55%; 52.9% over the core less the macros. The 15 ps hold margin and `-nofsm` grew
+  the cells after the die was fixed. A core of about 24,200 um2 (die about 24,900 um2, inside the
+  25,200 um2 goal) would bring it to 54.7%; that needs a new run from the floorplan (design review R3-7).
+- `make ci` takes 37 minutes at 4 threads (43.6 minutes in a run beside the closing run), against an
+  aim of 20.
+- The size is 1.6 times the planned 51,000 cells, mostly in the solver.
 
-The design review table (`doc/design_review.rst`) lists what covers each finding.
+The design review table (`doc/design_review.rst`) lists what covers each finding, and
+`doc/integration.rst` gives the hand-off views, pin order, clocks, budgets, resets, scan and power
+for chip integration.
 
 ## Tools
 
@@ -109,6 +123,10 @@ The make targets are these.
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
 | `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, then `measure`, `scan-flush` and `xprop`; fails where any of them fails |
+| `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty at SS and FF for mode func, netlist, SPEF at SS and FF, SDC of both modes), each read back by a tool that uses it |
+| `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
+| `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
+| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad` | the damaged cases of those scripts, each of which must fail |
 
 `NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
 fixed count. Results go to `build/`.
