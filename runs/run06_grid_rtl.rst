@@ -56,7 +56,7 @@ rtl, registers failing          2,868 of 10,123          0 of 9,912
 Setup slack, func SS            -1.2 ps                  +14.5 ps
 Hold slack, FF                  -0.7 ps                  +5.2 ps
 IR drop VDD / VSS               3.79% / 3.30%            0.88% / 0.88%
-DRC rule failures               222 (M6.W.2, V7.M7.EN.1) 0
+DRC rule failures               222                      0
 Scan ports without a buffer     13                       0
 Clock pin slew at TT            140.3 ps (1 pin)         64.7 ps (6 pins)
 Clock skew, worst domain        54.5 ps                  79.8 ps
