@@ -11,9 +11,10 @@ register-file macros hold the window history (2) and the correlation banks (8).
 
 ![Routed layout of run 07, signal metals M2 to M7](runs/run07/layout.png)
 
-**Release 1.0** is the layout of run 07, built by `make signoff` in a fresh clone of commit
-21b35d9 with an empty build folder (runs/run07_closing.rst; release notes in
-doc/release_notes.rst). `signoff run` gives **SIGNOFF PASS** on run 07, with 28 checks passed and nothing pending, so the
+**Release 1.0** is the layout of run 07, built by `make` in a fresh clone of main with an empty
+build folder and signed off by `make signoff` at commit 21b35d9. The clone was brought forward
+between stages, and no later commit changed an earlier stage's inputs (runs/run07_closing.rst;
+release notes in doc/release_notes.rst). `signoff run` gives **SIGNOFF PASS** on run 07, with 28 checks passed and nothing pending, so the
 block is signed off by the project's sign-off command. `make signoff` still exits with an error,
 because two of the project's own target scripts in `make measure` fail on run 07: three scheduled
 offsets at SS (the two history `wclk` pins and bank 7 `rclk`), and the utilization by sign-off's
