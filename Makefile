@@ -36,9 +36,9 @@ SYNTH_INPUTS     := $(DESIGN_CONFIG) constraints/func.sdc $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
                     flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
-CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/post_cts.tcl
+CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/offset_plan.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/route.mk flow/fastroute.tcl
-ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_util.tcl
+ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_util.tcl flow/offset_plan.tcl flow/offset_trim.tcl
 FINAL_INPUTS     := flow/upper_metal_rc.tcl
 
 .PHONY: FORCE

@@ -11,24 +11,21 @@ set ::clock_domains {clk_sol clk_rx clk_reg}
 set ::corners       {slow fast}
 set gate_buffer    BUFx4_ASAP7_75t_SL
 set balance_buffer BUFx6f_ASAP7_75t_SL
-set launch_buffer  BUFx8_ASAP7_75t_SL
-set offset_buffer  BUFx4_ASAP7_75t_SL
+# Launch and offset buffers are LVT, so that the trim on the routed
+# block (offset_trim.tcl) can make a branch faster (SLVT) or slower (RVT)
+# without a new wire.
+set launch_buffer  BUFx8_ASAP7_75t_L
+set offset_buffer  BUFx4_ASAP7_75t_L
 set group_buffer   BUFx8_ASAP7_75t_SL
 set pin_buffer     BUFx6f_ASAP7_75t_SL
 set balance_rounds 3
 set balance_window 25
 
-# Scheduled offsets against the domain's mean register arrival, in ps.
-# Each branch is built so that the mean of its slow and fast offsets is
-# the plan, because an offset made of cells shrinks at the fast corner.
-set offset_plan {
-  K1 fakeregfile_128x64 wclk clk_rx  -40
-  K2 fakeregfile_128x64 rclk clk_sol -50
-  K3 fakeregfile_32x46  rclk clk_sol -50
-  K4 fakeregfile_32x46  wclk clk_sol -40
-  K5 product            CLK  clk_sol -20
-}
-set ::product_pattern {^u_solver\.g_lane\\?\[\d+\\?\]\.u_mac\.product\\?\[}
+# Scheduled offsets against the domain's mean register arrival, in ps
+# (offset_plan). Each branch is built so that the mean of its slow and
+# fast offsets is the plan, because an offset made of cells shrinks at
+# the fast corner.
+source $::env(FLOW_SCRIPTS)/offset_plan.tcl
 
 # One buffer of each branch is resized among these to trim it. Mixed
 # thresholds give steps of a few ps.

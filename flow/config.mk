@@ -68,8 +68,14 @@ export ABC_AREA           = 0
 # 13,160 um2 at 78%, and the pipelined solver's placement 12,415 um2, so
 # the core keeps 1.5:1 and grows to put the placed design near 52%, with
 # the clock tree and repair still to come. Regions and pins stretch with it.
-CORE_WIDTH                 ?= 126.0
-CORE_HEIGHT                ?= 189.0
+# Run 07 finished with 11,867 um2 of cells and taps and 1,379 um2 of
+# macros in a 125.98 x 189 um core: 52.9% by the own count and 55.6% by
+# the sign-off count, against 51% to 55% for both. This core (2,360 sites
+# by 708 rows, 24,361 um2) puts those areas at 51.6% and 54.4%, the same
+# distance inside each limit; its die of 25,054 um2 stays inside the
+# 25,200 um2 goal.
+CORE_WIDTH                 ?= 127.44
+CORE_HEIGHT                ?= 191.16
 CORE_MARGIN                 = 1.08
 CORE_EDGES                  = $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_MARGIN) + $(CORE_WIDTH), $(CORE_MARGIN) + $(CORE_HEIGHT) }')
 DIE_EDGES                   = $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN) + $(CORE_WIDTH), 2 * $(CORE_MARGIN) + $(CORE_HEIGHT) }')

@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.tcl  Setup and hold fixes on the routed database
+# eco.tcl  Offset trim, setup and hold fixes on the routed database
 # ======================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -31,6 +31,17 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_read_parasitics $spef_files
 
+# ----------------------------------------------------------------------
+# Scheduled offsets
+# ----------------------------------------------------------------------
+# Threshold swaps on the offset branches, which keep every wire. They
+# come first, since they move the macro clocks that the repairs below
+# then see.
+source $::env(FLOW_SCRIPTS)/offset_trim.tcl
+if {$::offset_trim_worst > $offset_tolerance} {
+  puts [format "eco: WARNING an offset stays %.1f ps off its plan after the trim" $::offset_trim_worst]
+}
+
 lassign [eco_slack] setup_before hold_before setup_count hold_count
 puts [format "eco: before the edits setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
         $setup_before $setup_count $hold_before $hold_count]
@@ -39,9 +50,15 @@ puts [format "eco: before the edits setup %.2f ps (%d endpoints under 0), hold %
 # Nothing to fix
 # ----------------------------------------------------------------------
 if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  puts "eco: no violation, the routed database is copied unchanged"
-  foreach file {5_route.odb 5_route.sdc} {
-    file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE)/$file $::env(RESULTS_DIR)/$file
+  if {$::offset_trim_changed == 0} {
+    puts "eco: no violation and no offset trim, the routed database is copied unchanged"
+    foreach file {5_route.odb 5_route.sdc} {
+      file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE)/$file $::env(RESULTS_DIR)/$file
+    }
+  } else {
+    puts "eco: no violation, the routed database is written with the offset trim"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   }
   exit
 }
