@@ -28,7 +28,8 @@ DESIGN_CONFIG := $(CURDIR)/flow/config.mk
 RESULTS       := $(FLOW_DIR)/results/asap7/vnle_trainer/base
 STAMPS        := $(FLOW_DIR)/stamps
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs its steps one at a time, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(FLOW_DIR) \
          NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
 
@@ -227,10 +228,13 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_DB) --out build/signoff-early
 
 # CI pins its thread counts, so that its global placement repeats exactly.
-ci: NUM_CORES     = 4
-ci: SIGNOFF_CORES = 4
-ci: model xprop bench mutants coverage global-place check-floorplan check-floorplan-bad \
-    check-scan-ports check-scan-ports-bad check-outline-bad early
+# It runs two jobs at a time: the flow up to global placement, which is
+# serial, in one, and the model and simulations beside it in the other,
+# then the checks on the placed database.
+CI_GOALS := global-place model xprop bench mutants coverage check-floorplan check-floorplan-bad \
+            check-scan-ports check-scan-ports-bad check-outline-bad early
+ci:
+	$(MAKE) -j2 --no-print-directory NUM_CORES=4 SIGNOFF_CORES=4 $(CI_GOALS)
 
 # ======================================================================
 # Full sign-off and the project's own target scripts
