@@ -1249,7 +1249,8 @@ Solver                          19,500    42,772 (speed mapping)
 The solver is the main excess. Its four 24 by 24 multipliers, the
 reciprocal square root with its own multiplier and the pipeline registers
 that 900 MHz needs take about twice the planned cells. The core was grown
-with the area so that utilization stays near 53%: it is 126 um by 189 um.
+with the area so that utilization stays near 53%: it was 126 um by 189 um up
+to run 07 and is 127.44 um by 191.16 um from run 08 (section 10).
 
 9. Scheduled Clock Offsets
 ==========================
@@ -1384,7 +1385,9 @@ The tree is built in five steps, all by query on the placed database.
    net is chosen from its arrival and its distance to the sinks, and after a
    first build each branch moves its launch buffer, with its location, to the
    net that puts it just before the plan by its own measured delay. Buffers
-   are then added while a branch is short by more than 8 ps.
+   are then added while a branch is short by more than 8 ps. Launch and
+   offset buffers are LVT, so that the trim on the routed block (section
+   9.6) can move a branch either way.
 5. One buffer of each branch (the offset buffer ahead of a macro's pin
    buffer, or the launch buffer of a product group) is resized among the SLVT, LVT and RVT
    buffers of strength 2 to 8 to bring the mean of the slow and fast offsets
@@ -1466,6 +1469,53 @@ that it adds or reroutes are then estimated. On run 05 its 13 hold buffers
 and one threshold swap read the same slack before and after their routing
 (setup 13.9 ps, hold 5.1 ps with both corners loaded).
 
+9.6 Trim on the Routed Block
+----------------------------
+
+The branches are built on placement parasitics, and routing then moves each
+offset by its own amount. Run 07's final database, read with the tree stage's
+estimate (M5 wire for the clock) and with the sign-off run's extracted
+parasitics, gave the following differences, estimate less extraction, over
+the 20 macro pins and K5 at the slow corner (ps).
+
+=========================================  ======  ==================  ===========
+Clock wire in the estimate                 Mean    Standard deviation  Largest
+=========================================  ======  ==================  ===========
+M5 (19.3 ohm/um, 0.172 fF/um), the flow's  -0.8    4.4                 11.3 (K1)
+19.3 ohm/um, 0.158 fF/um                   +1.9    4.3                 9.0
+19.3 ohm/um, 0.140 fF/um                   +3.0    4.0                 8.6
+12.0 ohm/um, 0.158 fF/um                   +6.0    3.7                 11.0
+=========================================  ======  ==================  ===========
+
+The capacitance of 0.158 fF/um is what the extracted clock nets carry per
+um of routed wire in run 07. Run 07's global-route database, read with its
+global-route parasitics, gave -4.5 ps, 3.2 ps and 10.5 ps. No wire setting
+and no earlier stage's parasitics remove the spread, which comes
+from each branch's own route: the two K1 branches read 11 ps later extracted
+than estimated, because the register tree of clk_rx sped up by 19 ps and
+their long branches only by 8 ps, and bank 7's read clock read 7 ps earlier.
+With the 8.5 ps of corner spread at -50 ps (section 9.2), such a difference
+puts a pin outside the tolerance, as K1 and bank 7's K3 were at the slow
+corner in run 07.
+
+The ECO stage therefore trims the offsets on the extracted parasitics of the
+routed block (``flow/offset_trim.tcl``), before it times and repairs
+setup and hold. The launch and offset buffers of each macro branch, and the
+launch buffer of each product group, may take another threshold flavour
+(SLVT, LVT or RVT) of the same cell. The flavours of an ASAP7 buffer share
+outline and pins, so no wire changes and nothing is routed again. The
+buffer that drives the clock pins keeps its cell, so the pin slew stays as
+built. Every combination of flavours, up to 81 a branch, is timed with both
+corners loaded, and each branch takes the one that puts the larger of its
+slow and fast errors against the plan lowest, if that gains more than 0.5
+ps. The offsets are counted as the project's clock report counts them.
+
+Tried on run 07's final database with the sign-off run's parasitics, whose
+branches were built from SLVT buffers and could only be slowed, the trim
+took 72 s and brought bank 7's read clock from -68.7 to -58.5 ps at the slow
+corner and one K1 pin from -21.4 to -26.0 ps. The other K1 pin could not be
+sped up, which is why the branches are now built from LVT.
+
 10. Floorplan
 =============
 
@@ -1473,9 +1523,14 @@ The core was planned at 106 um by 159 um (1.5:1, long north to south), where
 53% utilization gives about 7,550 um2 of standard cells beside the 1,380 um2
 of the ten macros (two 8.36 x 33.6 um history macros and eight 6.08 x 16.8 um
 banks). The first full placement held 13,160 um2 there (78%). The core keeps
-its aspect and is 126 um by 189 um (23,814 um2), where the 12,415 um2 that the
-pipelined design occupies at placement fill 52%, before the clock tree and
-repair. The regions below are given on the planned core, in um from its
+its aspect and was 126 um by 189 um (23,814 um2) up to run 07, where the
+12,415 um2 that the pipelined design occupies at placement fill 52%, before
+the clock tree and repair. Run 07 finished with 11,867 um2 of cells and taps
+beside 1,379 um2 of macros, 52.9% of the core less the macros and 55.6% of the
+whole core with the macros, as the sign-off run counts it. From run 08 the core
+is 127.44 um by 191.16 um (2,360 sites by 708 rows, 24,361 um2), which puts
+those areas at 51.6% and 54.4%, each 0.6 points inside the limits of 51% and
+55%, in a die of 25,054 um2 against the goal of at most 25,200 um2. The regions below are given on the planned core, in um from its
 south-west corner, and the flow stretches them with the core.
 
 ===============  ============  ==========  ========================================
@@ -1519,7 +1574,7 @@ Load                       Power (mW)   Current     Area
 Standard cells             24.5         35 mA       22,430 um2, 1.6 uA/um2
 Bank, each of 8            4.97 + 1.2   8.8 mA      6.08 x 16.8 um, 86 uA/um2
 History, each of 2         4.65 + 2.5   10.2 mA     8.36 x 33.6 um, 36 uA/um2
-Block                      88.2         126 mA      126 x 189 um core
+Block                      88.2         126 mA      126 x 189 um core (run 05)
 =========================  ===========  ==========  ===========================
 
 The limit is 21 mV per rail. The grid is sized for 2.5% (17.5 mV), and the

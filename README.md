@@ -90,22 +90,21 @@ four-state check, the bench, mutants and coverage through `signoff run --only`, 
 global placement with the scan chains stitched. A legalized copy of that database then goes through
 the floorplan and scan check, the scan port check and `signoff run --early`. The damaged cases of
 those two checks and of the outline script must fail. CI pins 4 threads for the flow and for
-`signoff`.
+`signoff`, and runs two jobs at a time: the flow up to global placement, whose steps are serial, in
+one, and the model and simulations beside it in the other.
 
-The parts of `make ci` took these times at 4 threads, starting from an empty build folder, 37
-minutes in all against an aim of 20.
+From an empty build folder, `make ci` took 27.2 minutes (measured while a full flow run used 8 other
+threads of the machine), against an aim of 20 and the 37 minutes of the serial version. Its parts
+took these times.
 
 | Part | Time |
 |---|---|
-| Solver schedule and four-state check | 5 s |
-| Bench (`signoff run --only lock,design,bench`) | 1.5 min |
-| Mutants | 7.9 min |
-| Coverage | 1.8 min |
-| Synthesis | 6.4 min |
-| Floorplan, macros, taps and power grid | 2.2 min |
-| Global placement and scan stitching | 11.7 min |
-| Legalized copy, floorplan and scan check, scan port check, damaged cases | 2.5 min |
-| `signoff run --early` | 3.1 min |
+| Solver schedule, four-state check, bench (`signoff run --only lock,design,bench`), mutants and coverage, beside synthesis and floorplan | 9.3 min in all (bench 66 s, mutants 387 s, coverage 93 s, by the sign-off command's own times) |
+| Synthesis | 5.1 min |
+| Floorplan, macros, taps and power grid | 1.7 min |
+| Global placement and scan stitching | 12.3 min |
+| Legalized copy, floorplan and scan check, scan port check, damaged cases, two at a time | about 2.5 min |
+| `signoff run --early` | 3.4 min |
 
 The make targets are these.
 
