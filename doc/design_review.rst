@@ -10,7 +10,7 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
-R2-1 to R2-4 from a second one, and R3-1 to R3-7 from the layout runs. A finding
+R2-1 to R2-4 from a second one, and R3-1 to R3-8 from the layout runs. A finding
 whose cover is not yet in place says so.
 
 1. Findings
@@ -83,45 +83,52 @@ R2-3   serious   Seed position and PRBS polynomial were    PRBS-15, seed at symb
                  disagree by the phase.                    x stride x n + phase.
 R2-4   minor     Input hold padding for 385 clk_rx inputs  None needed: the port budgets count from  Hold-buffer area and worst hold slack at
                  takes most of the 8% hold-buffer          the mean register arrival, so the first   each corner (scripts/hold_buffers.tcl). Run
-                 allowance.                                stage stays on the balanced tree.         07: 3.49% of cell area, of which 29.6% on
-                                                                                                     clk_rx input paths; worst hold +4.4 ps at
+                 allowance.                                stage stays on the balanced tree.         08: 3.45% of cell area, of which 29.1% on
+                                                                                                     clk_rx input paths; worst hold +6.2 ps at
                                                                                                      FF.
 R3-1   serious   A scheduled offset is made of cell        Each branch is built so that the mean of  Offset table at both corners
-                 delays and shrinks with them at the fast  its slow and fast offsets is the plan,    (scripts/clock_report.tcl). Run 07,
-                 corner (ratio about 0.72), so -100 ps at  and K2 and K3 are now -50 ps, whose       extracted: every offset within 15 ps at FF;
-                 SS reads about -72 ps at FF, outside the  corner spread is about 8.5 ps. Read       at SS 17 of 20 macro pins and K5 inside, K1
-                 15 ps tolerance. No build meets -100 +-   setup and read and write hold still       (-21.4 and -21.8 ps) and bank 7 K3 (-68.7
-                 15 ps at both corners.                    close at both corners (specification,     ps) outside, listed in the README. The
-                                                           sections 9.1 and 9.2).                    branches are trimmed on estimated
-                                                                                                     parasitics.
+                 delays and shrinks with them at the fast  its slow and fast offsets is the plan,    (scripts/clock_report.tcl). Run 08,
+                 corner (ratio about 0.72), so -100 ps at  and K2 and K3 are now -50 ps, whose       extracted: all 20 macro pins and K5 within
+                 SS reads about -72 ps at FF, outside the  corner spread is about 8.5 ps. Read       15 ps at SS and FF in both modes, largest
+                 15 ps tolerance. No build meets -100 +-   setup and read and write hold still       error 8.5 ps. Run 07 missed three pins at
+                 15 ps at both corners.                    close at both corners (specification,     SS (R3-8).
+                                                           sections 9.1 and 9.2).
 R3-2   serious   The tree builder hung a register on an    The clock tree script moves every         Clock pin slew of every pin at each corner
                  upper tree net 70 um from its driver,     register and gate clock pin that is not   and mode (scripts/clock_report.tcl, which
                  and its clock pin slew read 140 ps at TT  on a leaf to the nearest leaf, and stops  fails on the damaged case clock_slew_bad);
-                 against 60 ps (run 05).                   the flow if one is left off a leaf.       sign-off clocks, run 07.
+                 against 60 ps (run 05).                   the flow if one is left off a leaf.       sign-off clocks, runs 07 and 08.
 R3-3   serious   Synthesis recoded the lane selects        Register arrays are packed and written    Sign-off rtl: 0 of 9,912 registers fail in
-                 one-hot and turned the unpacked register  by compare, and synthesis runs with       run 06 and run 07.
+                 one-hot and turned the unpacked register  by compare, and synthesis runs with       runs 06, 07 and 08.
                  arrays of the solver into memories, so    -nofsm.
                  2,868 registers had no partner in the
                  RTL. A 5-word array with a 3-bit index
                  became 8 words, 144 flip-flops without
                  function.
 R3-4   minor     The scan ports were stitched after the    Every scan port gets the port buffer      make check-scan-ports with its damaged case;
-                 flow had buffered the ports, so 13 scan   cell after stitching.                     sign-off electrical, runs 06 and 07.
+                 flow had buffered the ports, so 13 scan   cell after stitching.                     sign-off electrical, runs 06 to 08.
                  ports met logic directly.
 R3-5   serious   The grid's M5 to M8 via stacks left M6    Straps on both layers of every via from   Sign-off drc and ir: no rule failure and
-                 and M7 pads wider than the rules allow    M5 up, own M5 to M7 straps over each      0.88% in run 06, and run 07.
+                 and M7 pads wider than the rules allow    M5 up, own M5 to M7 straps over each      0.88% in run 06, 0.79% in run 07, 1.19% in
+                                                                                                     run 08.
                  (222 DRC failures), and the banks drew    macro, and M8 and M9 at a 5.4 um pitch.
                  their current over their M4 rails alone
                  (IR drop 3.79%).
-R3-6   serious   Repairs with no setup margin and 10 ps    Margins of 10 ps setup and 15 ps hold at  Sign-off slack in runs 06 and 07; the ECO
+R3-6   serious   Repairs with no setup margin and 10 ps    Margins of 10 ps setup and 15 ps hold at  Sign-off slack in runs 06 to 08; the ECO
                  of hold margin left -1.2 ps of setup and  the tree and global-route repairs, and    stage on run 05's routed database (its run
                  -0.7 ps of hold after extraction (run     an ECO stage on the extracted routed      record).
                  05).                                      database for what remains.
-R3-7   minor     The 15 ps hold margin and -nofsm grew     None in this release. Fewer hold          scripts/outline.tcl in make measure, which
-                 the cell area, so sign-off's utilization  buffers, with a smaller margin where the  fails on it in run 07.
-                 reads about 56% against the outline       ECO stage repairs the rest, would
-                 script's bound of 55%. A core for 53%     restore it.
+R3-7   minor     The 15 ps hold margin and -nofsm grew     The core grows to 127.44 x 191.16 um      scripts/outline.tcl in make measure, which
+                 the cell area, so sign-off's utilization  (die 25,054 um2, inside the 25,200 um2    fails on run 07 (55.6%) and on its damaged
+                 reads about 56% against the outline       goal), which puts both counts 0.4 to 0.6  case, and passes on run 08: 51.6% and
+                 script's bound of 55%. A core for 53%     points inside 51% to 55%.                 54.3%.
                  would need a die above the 25,200 um2
                  goal.
+R3-8   serious   The tree stage trims the offsets on       The ECO stage trims each branch on the    Offset table of run 08 (scripts/
+                 placement parasitics, and routing moved   extracted parasitics by the threshold     clock_report.tcl): largest error 8.5 ps,
+                 them by up to 11 ps against that          flavour of its launch and offset          against 18.7 ps in run 07; the ECO log
+                 estimate (standard deviation 4.4 ps, run  buffers, which keeps every wire; the      gives every branch before and after the
+                 07), more than the tolerance leaves       branches are built from LVT so that the   trim. Before its trim, run 08's bank 7
+                 beside the corner spread: K1 and bank 7   trim goes both ways (specification,       read clock read -67.8 ps at SS.
+                 K3 missed at SS.                          section 9.6).
 =====  ========  ========================================  ========================================  ============================================
 

@@ -6,7 +6,46 @@
 vnle_trainer: Release Notes
 ==================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the layout of run 08, built by ``make`` in a fresh clone with
+an empty build folder: ``make route`` at commit 23f9fd6, then ``make signoff
+SIGNOFF_ARGS=--record`` at commit 57d4246, whose commits since 23f9fd6
+change no input of a flow stage. ``signoff run`` gives SIGNOFF PASS with
+nothing pending, and every one of the project's own scripts in ``make
+measure``, ``make scan-flush`` and ``make xprop`` passes on that build. Its
+figures are in the README's target table and in the run record of run 08.
+
+1.1 Changes Since Release 1.0
+-----------------------------
+
+==============================================  ==============================
+Change                                          Check
+==============================================  ==============================
+The ECO stage trims every offset branch on the  offsets in ``make measure``:
+extracted parasitics by the threshold flavour   largest error 8.5 ps, was
+of its launch and offset buffers, which keeps   18.7 ps
+every wire; branches are built from LVT so
+that the trim goes both ways
+Core 127.44 x 191.16 um (die 25,054 um2)        outline in ``make measure``:
+                                                51.6% and 54.3%, was 52.9%
+                                                and 55.6%; sign-off ``goals``
+``make ci`` runs the simulations beside the     27.2 minutes, was 37
+flow
+==============================================  ==============================
+
+1.2 Known Limitations
+---------------------
+
+- The regfile macros have typical-only timing views and empty layouts, so the
+  figures that rest on them are estimates (the integration notes list them).
+- No chip-level timing, shift-mode Liberty model, SDF or ATPG is delivered.
+- ``make ci`` takes 27.2 minutes against an aim of 20.
+- Thin margins: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at
+  FF, and the utilization counts 0.4 and 0.6 points inside their limits.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
@@ -14,7 +53,7 @@ Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
 the README's target table and in the run record of run 07. ``signoff run`` gives SIGNOFF PASS with
 nothing pending. ``make signoff`` exits with an error, because the project's
 offset and outline scripts fail on three offsets at SS and on the utilization
-by sign-off's count (section 3).
+by sign-off's count (section 2.2). Release 1.1 removes both.
 
 The release holds the RTL, the specification and interface specification,
 the bench and unit benches, constraints for modes ``func`` and ``shift``, the
@@ -22,8 +61,8 @@ flow from synthesis to GDS with the ECO stage, the sign-off configuration,
 the project's target scripts, and the targets that build and read back the
 hand-off views (``make handoff``). No view is committed.
 
-2. Changes Since Run 05
-=======================
+2.1 Changes Since Run 05
+------------------------
 
 The changes below are listed with the check that they close.
 
@@ -43,10 +82,10 @@ branch a macro pin, offset plan K2 and K3 at    ``make measure``
 Outline script held to 51% to 55%               ``make measure``
 ==============================================  ==============================
 
-3. Known Limitations
-====================
+2.2 Known Limitations
+---------------------
 
-The release has these known limitations, each also listed in the README.
+Release 1.0 had these known limitations.
 
 - The history write clocks (K1, plan -40 ps) land at -21.4 and -21.8 ps at
   SS, and bank 7's read clock (K3, plan -50 ps) at -68.7 ps. Every offset lies

@@ -29,4 +29,8 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                margins pass sign-off
 07     21b35d9  sign-off        +16.7     0           +4.4       0         0    11,738 (56%)   SIGNOFF PASS from a clean
                                                                                                clone; release 1.0
+08     57d4246  sign-off        +18.8     0           +6.2       0         0    11,730 (54%)   offset trim on the routed
+                                                                                               block, core 127.44 x 191.16
+                                                                                               um; make signoff passes;
+                                                                                               release 1.1
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

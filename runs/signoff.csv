@@ -2,16 +2,16 @@ name,figure,value
 vnle_trainer,bench_burst_spacing,2263
 vnle_trainer,bench_release_to_burst,1776
 vnle_trainer,bench_training_cycles,2624
-vnle_trainer,cell_area_um2,11738
-vnle_trainer,core_area_um2,23810.6
-vnle_trainer,die_area_um2,24499.1
+vnle_trainer,cell_area_um2,11730.5
+vnle_trainer,core_area_um2,24361.4
+vnle_trainer,die_area_um2,25054.3
 vnle_trainer,excepted_endpoints,3180
 vnle_trainer,exceptions,38
-vnle_trainer,hold_slack_ns,0.004375
+vnle_trainer,hold_slack_ns,0.006194
 vnle_trainer,max_delays_ns,2.397
 vnle_trainer,period_ns,1.111
-vnle_trainer,power_mw,88.7352
-vnle_trainer,setup_slack_ns,0.016715
+vnle_trainer,power_mw,88.6199
+vnle_trainer,setup_slack_ns,0.018828
 vnle_trainer,synth_cells,82214
 vnle_trainer,timed_endpoints,42181
-vnle_trainer,wire_length_um,505167
+vnle_trainer,wire_length_um,506613

@@ -9,68 +9,66 @@ the equalizer. The 384-bit sample bus passes through with a fixed latency of 5 c
 request/acknowledge port on clk_reg (100 MHz) sets stride, phase, seed and loading. Ten kit
 register-file macros hold the window history (2) and the correlation banks (8).
 
-![Routed layout of run 07, signal metals M2 to M7](runs/run07/layout.png)
+![Routed layout of run 08, signal metals M2 to M7](runs/run08/layout.png)
 
-**Release 1.0** is the layout of run 07, built by `make` in a fresh clone of main with an empty
-build folder and signed off by `make signoff` at commit 21b35d9. The clone was brought forward
-between stages, and no later commit changed an earlier stage's inputs (runs/run07_closing.rst;
-release notes in doc/release_notes.rst). `signoff run` gives **SIGNOFF PASS** on run 07, with 28 checks passed and nothing pending, so the
-block is signed off by the project's sign-off command. `make signoff` still exits with an error,
-because two of the project's own target scripts in `make measure` fail on run 07: three scheduled
-offsets at SS (the two history `wclk` pins and bank 7 `rclk`), and the utilization by sign-off's
-count (55.6% against the outline script's 51% to 55%). Both are listed below and in the design
-review (R3-1, R3-7).
+**Release 1.1** is the layout of run 08. It was built by `make` in a fresh clone of main with an
+empty build folder: `make route` at commit 23f9fd6, then `make signoff SIGNOFF_ARGS=--record` at
+commit 57d4246, whose two commits since change no input of a flow stage, so the content-hash stamps
+kept synthesis to routing (runs/run08_trim.rst; release notes in doc/release_notes.rst).
+`signoff run` gives **SIGNOFF PASS** on run 08, with 28 checks passed and nothing pending, and
+every one of the project's own scripts in `make measure`, `make scan-flush` and `make xprop`
+passes on the same build, so `make signoff` exits without error. Release 1.0 (run 07, commit
+21b35d9) passed sign-off too, but missed three scheduled offsets at SS and the outline script's
+utilization bound (runs/run07_closing.rst).
 
 ## Targets and results
 
-Every figure below is from run 07: `signoff run` on its extracted layout, or the project's own
+Every figure below is from run 08: `signoff run` on its extracted layout, or the project's own
 scripts in `make measure` on its final database with the parasitics of that sign-off run.
 
-| Target | Specification | Run 07 | Source |
+| Target | Specification | Run 08 | Source |
 |---|---|---|---|
 | Training budget, last window to `tap_strobe` | at most 2,688 clk_sol cycles | 2,624 on the RTL; 2,624 (2,625 in late-start runs) on the final netlist | bench `training_cycles`; sign-off `gatesim` logs |
 | Solve, start to done | 600 cycles planned | 556 | `make model` |
 | Pass-through latency | exactly 5 clk_rx cycles | 5 in every cycle of every run | bench, always-on check |
-| Size | about 51,000 cells (bar: 102,000) | 82,214 after synthesis, 87,662 placed | sign-off `size` |
-| Setup, 900 MHz and 777.6 MHz | slack at least 0 | +16.7 ps at SS (func); TT +307.8 ps, FF +439.1 ps; shift +464.5 ps at SS | sign-off `slack` |
-| Hold at SS and FF | slack at least 0 | +4.4 ps at FF (func and shift), +14.7 ps at SS | sign-off `slack` |
-| Insertion delay per domain | at most 350 ps | SS: 306.1 (clk_sol), 171.9 (clk_rx), 75.7 (clk_reg) ps; FF: 198.7, 118.0, 49.1 ps | `make measure` |
-| Skew outside the offsets | at most 80 ps | SS: 51.9, 39.5, 4.5 ps; FF: 52.9, 41.2, 5.2 ps | `make measure`; sign-off `clocks` |
-| Clock pin slew | at most 60 ps at TT | 55.8 ps (`g_lane[7].u_lane.held_b[0]`) | sign-off `clocks` |
-| Offsets K1 to K5 | within 15 ps of plan at every corner | FF: all 20 macro pins and K5 inside. SS: 17 of 20 and K5 (-17.6 ps) inside; **missed**: K1 history `wclk` -21.4 and -21.8 ps (plan -40), K3 bank 7 `rclk` -68.7 ps (plan -50) | `make measure`; offset table in the specification's layout results |
-| Hold buffers | under 8% of cell area | 3.49% (5,680 buffers), 29.6% of them on clk_rx input paths | `make measure` (`scripts/hold_buffers.tcl`) |
-| SLVT share | at most 25% of cells | 8.35% of logic cells | `make measure` |
-| Outline | 1.5:1 at 53% utilization, die at most 25,200 um2 | 126.0 x 189.0 um core, aspect 1.500, die 24,499 um2; 52.9% of the core less macros, and **55.6% by sign-off's count, above the outline script's 55%** | `make measure`; sign-off `goals` |
-| Static IR drop | at most 3% per rail | 0.79% (5.5 mV) | sign-off `ir` |
-| DRC | no class of error beyond a stock block's | no rule failure (35,857 markers in the stock classes) | sign-off `drc` |
-| Routing | no marker, nothing above M7 | 0 router markers, 505,167 um of signal wire | sign-off `routing` |
-| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 423; a pattern flushes through all 24, and a cut copy of chain 12 fails in that chain alone | `make scan-flush` |
+| Size | about 51,000 cells (bar: 102,000) | 82,214 after synthesis, 87,572 placed; 75,656 without buffers and ties | sign-off `size` |
+| Setup, 900 MHz and 777.6 MHz | slack at least 0 | +18.8 ps at SS (func); TT +299.1 ps, FF +429.0 ps; shift +397.3 ps at SS | sign-off `slack` |
+| Hold at SS and FF | slack at least 0 | +6.2 ps at FF (func and shift), +19.4 ps at SS | sign-off `slack` |
+| Insertion delay per domain | at most 350 ps | SS: 306.0 (clk_sol), 176.3 (clk_rx), 74.2 (clk_reg) ps; FF: 198.6, 121.3, 47.9 ps | `make measure` |
+| Skew outside the offsets | at most 80 ps | SS: 54.1, 44.5, 3.7 ps; FF: 51.2, 43.9, 3.4 ps; sign-off skew 55.1 ps | `make measure`; sign-off `clocks` |
+| Clock pin slew | at most 60 ps at TT | 57.8 ps (`g_lane[14].u_lane.held_b[4]`) | sign-off `clocks` |
+| Offsets K1 to K5 | within 15 ps of plan at every corner | all 20 macro pins and K5 inside at SS and FF in both modes; largest error 8.5 ps (bank 2 `rclk` at FF, -41.5 ps against -50); K5 -14.2 ps (SS) and -19.1 ps (FF) | `make measure`; offset table in the specification's layout results |
+| Hold buffers | under 8% of cell area | 3.45% (5,617 buffers), 29.1% of them on clk_rx input paths | `make measure` (`scripts/hold_buffers.tcl`) |
+| SLVT share | at most 25% of cells | 8.30% of logic cells | `make measure` |
+| Outline | 1.5:1 at 53% utilization, die at most 25,200 um2 | 127.44 x 191.16 um core, aspect 1.500, die 25,054 um2; 51.6% of the core less macros, 54.3% by sign-off's count (cells, taps and macros over the core) | `make measure`; sign-off `goals` |
+| Static IR drop | at most 3% per rail | 1.19% (8.3 mV, VDD at a clock leaf buffer beside the west bank column); VSS 0.90% | sign-off `ir` |
+| DRC | no class of error beyond a stock block's | no rule failure (37,698 markers in the stock classes) | sign-off `drc` |
+| Routing | no marker, nothing above M7 | 0 router markers, 506,613 um of signal wire | sign-off `routing` |
+| Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 423; a pattern flushes through all 24, and a cut copy fails in the cut chain alone | `make scan-flush` |
 | No control output unknown after reset | four-state simulation | passes on the RTL, and fails as it must without reset | `make xprop` |
 | Mutants, coverage | at least 85% of mutants, 70% in control logic; 90% of lines and branches | 27 of 30 (90%) and 17 of 20 in control (85%); lines 97.4%, branches 95.2% | sign-off `mutants`, `coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off, run 07 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off, run 08 |
 
 ## What is closed and what is open
 
-Closed in run 07, each by the sign-off check named: register correspondence between RTL and netlist
-(`rtl`), the power grid's drop and rules (`ir` 0.79%, `drc`), setup and hold (`slack`), clock pin slew
-and port skew (`clocks`), and the scan port buffers (`electrical`). The specification, interface
-specification and reference model (`doc/`, `model/`), the RTL (`rtl/`), the bench and unit benches
-(`tb/`, `tests/`), constraints for modes `func` and `shift` (`constraints/`), the flow from synthesis
-to GDS with floorplan, power grid, scan, the project's clock tree and its offsets, routing and the
-ECO stage (`flow/`), and the hand-off views (`make handoff`) are in this release.
+Closed in run 08, each by the check named: register correspondence between RTL and netlist
+(`rtl`), the power grid's drop and rules (`ir` 1.19%, `drc`), setup and hold (`slack`), clock pin
+slew and port skew (`clocks`), the scan port buffers (`electrical`), the scheduled offsets at both
+corners (`make measure`, after the ECO stage's trim on the extracted parasitics) and the outline
+(`make measure`, `goals`). The specification, interface specification and reference model (`doc/`,
+`model/`), the RTL (`rtl/`), the bench and unit benches (`tb/`, `tests/`), constraints for modes
+`func` and `shift` (`constraints/`), the flow from synthesis to GDS with floorplan, power grid,
+scan, the project's clock tree and its offsets, routing and the ECO stage (`flow/`), and the
+hand-off views (`make handoff`) are in this release.
 
-Open:
+Open and weak:
 
-- Offsets at SS: K1 (history `wclk`, plan -40 ps) lands at -21.4 and -21.8 ps and K3 bank 7 `rclk`
-  (plan -50 ps) at -68.7 ps, outside the 15 ps tolerance. At FF every offset is inside. The clock
-  tree script builds each branch on estimated parasitics, and extraction moved these three by 12 to
-  19 ps (design review R3-1).
-- Outline: 55.6% by sign-off's count of cells, taps and macros over the core, against the outline
-  script's 51% to 55%; 52.9% over the core less the macros. The 15 ps hold margin and `-nofsm` grew
-  the cells after the die was fixed. A core of about 24,200 um2 (die about 24,900 um2, inside the
-  25,200 um2 goal) would bring it to 54.7%; that needs a new run from the floorplan (design review R3-7).
-- `make ci` takes 37 minutes at 4 threads (43.6 minutes in a run beside the closing run), against an
-  aim of 20.
+- `make ci` takes 27.2 minutes, against an aim of 20 (below).
+- Margins are thin in places: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at FF, and
+  the two utilization counts 0.4 and 0.6 points inside their limits.
+- K5's product groups read -14.2 ps at SS on average: their launch buffers, which the tree stage
+  sizes, are often SLVT already, so the trim can only slow them, and one group of 14 registers
+  stays at -8.1 ps.
 - The size is 1.6 times the planned 51,000 cells, mostly in the solver.
 
 The design review table (`doc/design_review.rst`) lists what covers each finding, and
