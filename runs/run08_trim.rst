@@ -10,7 +10,11 @@ Run 08 was built by ``make`` in a fresh clone of main with an empty build
 folder at 8 threads: ``make route`` at commit 23f9fd6, then ``make signoff
 SIGNOFF_ARGS=--record`` at commit 57d4246. The two commits between them
 change the Makefile's CI target and documents only, so the content-hash
-stamps kept synthesis to routing. It differs from run 07 in three things:
+stamps kept synthesis to routing. A fresh clone of the commit that records
+this run computes the same seven stage hashes (``scripts/stamp.sh``) as run
+08's build folder, so its stage inputs are the same by content; the
+databases were not built again from that clone. It differs from run 07 in
+three things:
 the core, the branch buffers of the clock tree, and the offset trim in the
 ECO stage.
 

@@ -14,7 +14,9 @@ register-file macros hold the window history (2) and the correlation banks (8).
 **Release 1.1** is the layout of run 08. It was built by `make` in a fresh clone of main with an
 empty build folder: `make route` at commit 23f9fd6, then `make signoff SIGNOFF_ARGS=--record` at
 commit 57d4246, whose two commits since change no input of a flow stage, so the content-hash stamps
-kept synthesis to routing (runs/run08_trim.rst; release notes in doc/release_notes.rst).
+kept synthesis to routing. A fresh clone of the commit that records run 08 computes the same
+seven stage hashes as run 08's build folder; the databases were not built again from it
+(runs/run08_trim.rst; release notes in doc/release_notes.rst).
 `signoff run` gives **SIGNOFF PASS** on run 08, with 28 checks passed and nothing pending, and
 every one of the project's own scripts in `make measure`, `make scan-flush` and `make xprop`
 passes on the same build, so `make signoff` exits without error. Release 1.0 (run 07, commit
@@ -63,7 +65,10 @@ hand-off views (`make handoff`) are in this release.
 
 Open and weak:
 
-- `make ci` takes 27.2 minutes, against an aim of 20 (below).
+- `make ci` takes 27.2 minutes, against an aim of 20 (below). Global placement alone takes 11 to
+  12 minutes and hardly gains from threads (10.6 minutes at 8 threads in run 08, 11.1 at 4 in CI),
+  so the flow chain through the early sign-off run needs about 25 minutes; 20 would need a
+  different placement in CI than in the release flow, which was not done.
 - Margins are thin in places: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at FF, and
   the two utilization counts 0.4 and 0.6 points inside their limits.
 - K5's product groups read -14.2 ps at SS on average: their launch buffers, which the tree stage
