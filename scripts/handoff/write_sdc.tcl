@@ -67,27 +67,6 @@ if {[catch {write_sdc -no_timestamp -digits 3 $sdc} message]} {
   fail "cannot write $sdc: $message"
 }
 
-# OpenSTA's write_sdc leaves out set_driving_cell, so the input ports lost
-# their driver and an input path's hold read 0.5 ps better than sign-off
-# (run 08, rx_data[8] to u_capture.s1[8]). The committed lines are
-# appended as they stand.
-set stream [open constraints/$mode.sdc]
-set drivers [lsearch -all -inline -regexp [split [read $stream] \n] {^\s*set_driving_cell\s}]
-close $stream
-if {[llength $drivers] != 1} {
-  fail "constraints/$mode.sdc has [llength $drivers] set_driving_cell lines, want 1"
-}
-set stream [open $sdc]
-set written [read $stream]
-close $stream
-if {[regexp -line {^\s*set_driving_cell\s} $written]} {
-  fail "$sdc already has set_driving_cell; the append would repeat it"
-}
-set stream [open $sdc a]
-puts $stream "# Port drivers of constraints/$mode.sdc, which write_sdc leaves out"
-puts $stream [lindex $drivers 0]
-close $stream
-
 # ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
