@@ -320,9 +320,11 @@ handoff:
 	         echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/logs/$$name.log)"; }; \
 	step write_lef env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR) $(HANDOFF_ROUTE) scripts/handoff/write_lef.tcl; \
 	for mode in func shift; do \
-	  step write_sdc_$$mode env DB=$(FINAL_DB) MODE=$$mode SPEF_SS=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
-	    SPEF_FF=$(HANDOFF_DIR)/vnle_trainer_FF.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
-	    $(HANDOFF_ROUTE) scripts/handoff/write_sdc.tcl; \
+	  for corner in SS FF; do \
+	    step write_sdc_$${mode}_$$corner env DB=$(FINAL_DB) MODE=$$mode CORNER=$$corner \
+	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
+	      $(HANDOFF_ROUTE) scripts/handoff/write_sdc.tcl; \
+	  done; \
 	done; \
 	for corner in SS FF; do \
 	  step write_model_$$corner env DB=$(FINAL_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
@@ -337,14 +339,14 @@ handoff:
 	    $(HANDOFF_DIR)/check/reference_$$mode.csv; \
 	  for corner in SS FF; do \
 	    step check_netlist_$${mode}_$$corner env NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
-	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef SDC=$(HANDOFF_DIR)/vnle_trainer_$$mode.sdc CORNER=$$corner \
+	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef SDC=$(HANDOFF_DIR)/vnle_trainer_$${mode}_$$corner.sdc CORNER=$$corner \
 	      MODE=$$mode REFERENCE=$(HANDOFF_DIR)/check/reference_$$mode.csv $(HANDOFF_LIBS) \
 	      $(HANDOFF_STA) scripts/handoff/check_netlist.tcl; \
 	  done; \
 	done; \
 	for corner in SS FF; do \
 	  step check_model_$$corner env MODEL=$(HANDOFF_DIR)/vnle_trainer_$$corner.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
-	    SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc CORNER=$$corner OUT=$(HANDOFF_DIR)/check \
+	    SDC=$(HANDOFF_DIR)/vnle_trainer_func_$$corner.sdc CORNER=$$corner OUT=$(HANDOFF_DIR)/check \
 	    $(HANDOFF_STA) scripts/handoff/check_model.tcl; \
 	done; \
 	step compare_models python3 scripts/handoff/compare_models.py \
@@ -367,7 +369,7 @@ handoff-bad:
 	expect $$bad/check_lef.log 'size 127' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
 	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
 	expect $$bad/check_gds.log 'outline' 'pins without a label' 'instances of fakeregfile_32x46'; \
-	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc \
+	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc \
 	  CORNER=SS OUT=$$bad $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$bad/check_model.log 2>&1 || true; \
 	expect $$bad/check_model.log 'rx_burst of the netlist is missing' 'tap_strobe is timed on clk_sol' \
 	  'rx_data\[7\] has arcs setup,'; \
@@ -375,7 +377,7 @@ handoff-bad:
 	  > $$bad/compare_models.log 2>&1 || true; \
 	expect $$bad/compare_models.log 'not faster at the fast corner'; \
 	CASE=tests/cases/netlist_bad.tcl NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SPEF=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
-	  SDC=$(HANDOFF_DIR)/vnle_trainer_func.sdc CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv \
+	  SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv \
 	  $(HANDOFF_LIBS) $(HANDOFF_STA) scripts/handoff/check_netlist.tcl > $$bad/check_netlist.log 2>&1 || true; \
 	expect $$bad/check_netlist.log 'setup slack' 'unconstrained endpoints'
 

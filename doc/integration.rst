@@ -36,20 +36,22 @@ were handed over. ``make hold-table`` and ``make handoff-docs
 HANDOFF_RUN_ID='run NN'`` then rewrite the generated tables of this document
 and of the Trainer Specification for that run.
 
-==========================  ================================================  =========================
-File                        Content                                           Written by
-==========================  ================================================  =========================
-``vnle_trainer.gds``        layout, a copy of the flow's final GDS            flow (``6_final.gds``)
-``vnle_trainer.lef``        abstract: outline, pins, drawn obstructions       ``write_abstract_lef``
-``vnle_trainer_SS.lib``     timing model at SS (0.63 V, 100 C), mode func     ``write_timing_model``
-``vnle_trainer_FF.lib``     timing model at FF (0.77 V, 0 C), mode func       ``write_timing_model``
-``vnle_trainer.v``          final netlist, without fill, tap and decap cells  flow (``6_final.v``)
-``vnle_trainer_SS.spef``    parasitics for the SS timing                      sign-off extraction
-``vnle_trainer_FF.spef``    parasitics for the FF timing                      sign-off extraction
-``vnle_trainer_func.sdc``   constraints of mode func as the block is timed    ``write_sdc``
-``vnle_trainer_shift.sdc``  constraints of mode shift as the block is timed   ``write_sdc``
-``pins/``                   edge pin order, one table for each edge           ``scripts/pin_order.tcl``
-==========================  ================================================  =========================
+=============================  ================================================  =========================
+File                           Content                                           Written by
+=============================  ================================================  =========================
+``vnle_trainer.gds``           layout, a copy of the flow's final GDS            flow (``6_final.gds``)
+``vnle_trainer.lef``           abstract: outline, pins, drawn obstructions       ``write_abstract_lef``
+``vnle_trainer_SS.lib``        timing model at SS (0.63 V, 100 C), mode func     ``write_timing_model``
+``vnle_trainer_FF.lib``        timing model at FF (0.77 V, 0 C), mode func       ``write_timing_model``
+``vnle_trainer.v``             final netlist, without fill, tap and decap cells  flow (``6_final.v``)
+``vnle_trainer_SS.spef``       parasitics for the SS timing                      sign-off extraction
+``vnle_trainer_FF.spef``       parasitics for the FF timing                      sign-off extraction
+``vnle_trainer_func_SS.sdc``   constraints of mode func at SS                    ``write_sdc``
+``vnle_trainer_func_FF.sdc``   constraints of mode func at FF                    ``write_sdc``
+``vnle_trainer_shift_SS.sdc``  constraints of mode shift at SS                   ``write_sdc``
+``vnle_trainer_shift_FF.sdc``  constraints of mode shift at FF                   ``write_sdc``
+``pins/``                      edge pin order, one table for each edge           ``scripts/pin_order.tcl``
+=============================  ================================================  =========================
 
 The SPEF files are the parasitics that the sign-off run extracted from the
 final database with OpenRCX and the platform's rules. ASAP7 has one rule set,
@@ -66,9 +68,13 @@ groups, which the script adds because ``write_timing_model`` writes them as
 plain inputs. There is no model of mode shift.
 
 The constraints are written by OpenSTA from ``constraints/func.sdc`` and
-``constraints/shift.sdc`` after the sign-off parasitics are loaded at both
-corners. Unlike the committed files they source nothing, because each port
-budget names its reference register pin (section 4.1). The hand-off sessions read copies of the
+``constraints/shift.sdc``, one corner a session, after that corner's sign-off
+parasitics are loaded. Unlike the committed files they source nothing,
+because each port budget names its reference register pin (section 4.1),
+the register nearest the mean arrival at that corner, as sign-off chooses
+it. One SDC for both corners would name one pin for both, which in run 08
+lay 0.36 ps after the mean of clk_rx at FF and moved an input path's hold
+slack by 0.5 ps against sign-off. The hand-off sessions read copies of the
 kit's SEQ libraries without the condition on the ICG cells' fall arc, as the
 sign-off run's timing does, because OpenSTA otherwise stops the clock at every
 gate whose SE is held at 1 in mode shift.

@@ -7,12 +7,16 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {DB MODE SPEF_SS SPEF_FF OUT FLOW_HOME LIBERTY_COPIES} {
+foreach name {DB MODE CORNER SPEF OUT FLOW_HOME LIBERTY_COPIES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "environment variable $name is not set"
   }
 }
-set mode $::env(MODE)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+if {$corner ni {SS FF}} {
+  fail "CORNER is '$corner', want SS or FF"
+}
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $root/scripts/handoff/libraries.tcl
 if {![file readable $root/constraints/$mode.sdc]} {
@@ -20,17 +24,17 @@ if {![file readable $root/constraints/$mode.sdc]} {
 }
 
 # ----------------------------------------------------------------------
-# Both corners in one session
+# One corner a session
 # ----------------------------------------------------------------------
 # The port budgets name the register clock pin nearest the mean arrival,
-# and with both corners loaded that pin is chosen right at each of them.
-define_corners SS FF
+# as sign-off chooses it at the one corner that it times. With both
+# corners loaded, one pin serves both and misses a corner's mean: run 08's
+# clk_rx pin sat 0.36 ps after the mean at FF, and an input path's hold
+# read 0.5 ps off sign-off. Each corner therefore has its own SDC.
 suppress_message STA 1212
-foreach corner {SS FF} {
-  foreach library [corner_libraries $corner $::env(LIBERTY_COPIES)] {
-    if {[catch {read_liberty -corner $corner $library} message]} {
-      fail "cannot read $library: $message"
-    }
+foreach library [corner_libraries $corner $::env(LIBERTY_COPIES)] {
+  if {[catch {read_liberty $library} message]} {
+    fail "cannot read $library: $message"
   }
 }
 if {[catch {read_db $::env(DB)} message]} {
@@ -38,11 +42,8 @@ if {[catch {read_db $::env(DB)} message]} {
 }
 
 proc load_parasitics {} {
-  foreach corner {SS FF} {
-    set spef $::env(SPEF_$corner)
-    if {[catch {read_spef -corner $corner $spef} message]} {
-      fail "cannot read $spef: $message"
-    }
+  if {[catch {read_spef $::env(SPEF)} message]} {
+    fail "cannot read $::env(SPEF): $message"
   }
 }
 load_parasitics
@@ -62,7 +63,7 @@ load_parasitics
 # Constraints
 # ----------------------------------------------------------------------
 file mkdir $::env(OUT)/check
-set sdc $::env(OUT)/vnle_trainer_$mode.sdc
+set sdc $::env(OUT)/vnle_trainer_${mode}_$corner.sdc
 if {[catch {write_sdc -no_timestamp -digits 3 $sdc} message]} {
   fail "cannot write $sdc: $message"
 }
@@ -70,30 +71,26 @@ if {[catch {write_sdc -no_timestamp -digits 3 $sdc} message]} {
 # ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
-# Worst slack at each corner for the log, and the mean arrival that the
+# Worst slack of the corner for the log, and the mean arrival that the
 # port budgets count from.
 set scale [sta::time_sta_ui 1e-12]
-foreach corner {SS FF} {
-  foreach {check side} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq ""} {
-      fail "no $check path is timed at $corner"
-    }
-    puts [format "%-3s %-6s worst slack %9.3f ps at %s" $corner $check \
-      [expr {[get_property $path slack] / $scale}] [get_full_name [get_property $path endpoint]]]
+foreach {check side} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "no $check path is timed at $corner"
   }
+  puts [format "%-3s %-6s worst slack %9.3f ps at %s" $corner $check \
+    [expr {[get_property $path slack] / $scale}] [get_full_name [get_property $path endpoint]]]
 }
 
-set stream [open $::env(OUT)/check/mean_arrival_$mode.csv w]
+set stream [open $::env(OUT)/check/mean_arrival_${mode}_$corner.csv w]
 puts $stream "clock,corner,mean_ps"
 foreach clock {clk_sol clk_rx clk_reg} {
-  foreach corner {SS FF} {
-    set mean [mean_clock_arrival $clock $corner]
-    puts $stream [format "%s,%s,%.2f" $clock $corner $mean]
-    puts [format "%-8s %-3s mean register arrival %7.2f ps" $clock $corner $mean]
-  }
+  set mean [mean_clock_arrival $clock]
+  puts $stream [format "%s,%s,%.2f" $clock $corner $mean]
+  puts [format "%-8s %-3s mean register arrival %7.2f ps" $clock $corner $mean]
 }
 close $stream
 
-puts "Constraints of mode $mode written to $sdc"
+puts "Constraints of mode $mode at $corner written to $sdc"
 puts "PASS write_sdc"
