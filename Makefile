@@ -366,7 +366,7 @@ handoff-bad:
 	    grep -q "FAIL.*$$fault" $$log || { echo "handoff-bad: $$log missed '$$fault'"; return 1; }; \
 	  done; echo "handoff-bad: $$(basename $$log .log) failed on every fault"; }; \
 	DB=$(FINAL_DB) LEF=$$bad/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl > $$bad/check_lef.log 2>&1 || true; \
-	expect $$bad/check_lef.log 'size 127' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
+	expect $$bad/check_lef.log 'size [0-9.]* x [0-9.]* um, the die is' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
 	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
 	expect $$bad/check_gds.log 'outline' 'pins without a label' 'instances of fakeregfile_32x46'; \
 	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc \
