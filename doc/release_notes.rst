@@ -33,6 +33,9 @@ Core 127.44 x 191.16 um (die 25,054 um2)        outline in ``make measure``:
                                                 and 55.6%; sign-off ``goals``
 ``make ci`` runs the simulations beside the     27.2 minutes, was 37
 flow
+Hand-off SDC for each mode and corner, each     read-back of netlist, SPEF and
+naming the register pin nearest that corner's   SDC repeats sign-off's hold
+mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 ==============================================  ==============================
 
 1.2 Known Limitations

@@ -121,3 +121,32 @@ Hold buffers                    5,680 (3.49%)   5,617 (3.45%)
 The worst drop moved to a clock leaf buffer beside the west bank column
 (8.3 mV at 64.8, 92.1 um; ``runs/run08/ir_map.png``, ``runs/run08/ir_worst.txt``),
 still well inside the 3% limit. The layout picture is ``runs/run08/layout.png``.
+
+5. Hand-off
+===========
+
+The first ``make handoff`` on run 08 wrote every view, but the read-back of
+the netlist, SPEF and SDC missed sign-off's hold slack at FF by more than its
+0.5 ps tolerance, in both modes::
+
+    check_netlist_func_FF: FAIL check_netlist: hold slack 6.729 ps, sign-off gives 6.194 ps
+
+The path is the input from ``rx_data[8]`` to ``u_capture.s1[8]``. The
+hand-off SDC was written with both corners loaded, so its port budgets named
+one register clock pin for both corners, the one nearest the mean arrival
+at both. For clk_rx that pin (``u_capture.s1[218]``) arrived 0.36 ps after
+the FF mean (121.62 against 121.25 ps), while sign-off, timing one corner,
+names the pin nearest that corner's mean. Run 07's worst hold path was
+internal, and the difference did not show. The hand-off now writes one SDC
+for each mode and corner, each in a session with that corner alone. The
+second ``make handoff`` passed every step, and the read-back repeats
+sign-off's slack::
+
+    hold   worst slack     6.194 ps at u_capture.s1[8]$_DFF_P_/D, 0 endpoints below 0 (sign-off: 6.194 ps)
+
+``make handoff-bad``, ``pin-order-bad``, ``offset-table-bad``,
+``hold-buffers-bad`` and ``check-outline-bad`` failed on every damaged case
+as they must (the LEF size fault is now matched by its wording, since the
+old pattern named run 07's die width), ``make hold-table`` passed at both
+corners in both modes, and ``make handoff-docs HANDOFF_RUN_ID='run 08'``
+wrote run 08's tables into the specification and the integration notes.

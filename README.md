@@ -61,7 +61,11 @@ corners (`make measure`, after the ECO stage's trim on the extracted parasitics)
 `model/`), the RTL (`rtl/`), the bench and unit benches (`tb/`, `tests/`), constraints for modes
 `func` and `shift` (`constraints/`), the flow from synthesis to GDS with floorplan, power grid,
 scan, the project's clock tree and its offsets, routing and the ECO stage (`flow/`), and the
-hand-off views (`make handoff`) are in this release.
+hand-off views (`make handoff`) are in this release. On run 08, `make handoff` wrote every view
+and each read-back passed; the netlist, SPEF and SDC repeat sign-off's worst slack at both corners
+in both modes. The hand-off SDC is written for each mode and corner, because one SDC for both
+corners named a reference pin 0.36 ps off the FF mean and moved an input path's hold by 0.5 ps
+(runs/run08_trim.rst).
 
 Open and weak:
 
