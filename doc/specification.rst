@@ -1514,7 +1514,10 @@ Tried on run 07's final database with the sign-off run's parasitics, whose
 branches were built from SLVT buffers and could only be slowed, the trim
 took 72 s and brought bank 7's read clock from -68.7 to -58.5 ps at the slow
 corner and one K1 pin from -21.4 to -26.0 ps. The other K1 pin could not be
-sped up, which is why the branches are now built from LVT.
+sped up, which is why the branches are now built from LVT. In run 08, built
+so, the trim changed 54 buffers; bank 7's read clock read -67.8 ps at the
+slow corner before it, and afterwards every macro pin and K5 lay within
+8.5 ps of its plan at both corners.
 
 10. Floorplan
 =============
