@@ -31,7 +31,7 @@ that the trim goes both ways
 Core 127.44 x 191.16 um (die 25,054 um2)        outline in ``make measure``:
                                                 51.6% and 54.3%, was 52.9%
                                                 and 55.6%; sign-off ``goals``
-``make ci`` runs the simulations beside the     27.2 minutes, was 37
+``make ci`` runs the simulations beside the     23.9 minutes, was 37
 flow
 Hand-off SDC for each mode and corner, each     read-back of netlist, SPEF and
 naming the register pin nearest that corner's   SDC repeats sign-off's hold
@@ -44,7 +44,7 @@ mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 - The regfile macros have typical-only timing views and empty layouts, so the
   figures that rest on them are estimates (the integration notes list them).
 - No chip-level timing, shift-mode Liberty model, SDF or ATPG is delivered.
-- ``make ci`` takes 27.2 minutes against an aim of 20.
+- ``make ci`` takes 23.9 minutes against an aim of 20.
 - Thin margins: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at
   FF, and the utilization counts 0.4 and 0.6 points inside their limits.
 

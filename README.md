@@ -69,7 +69,7 @@ corners named a reference pin 0.36 ps off the FF mean and moved an input path's 
 
 Open and weak:
 
-- `make ci` takes 27.2 minutes, against an aim of 20 (below). Global placement alone takes 11 to
+- `make ci` takes 23.9 minutes, against an aim of 20 (below). Global placement alone takes 11 to
   12 minutes and hardly gains from threads (10.6 minutes at 8 threads in run 08, 11.1 at 4 in CI),
   so the flow chain through the early sign-off run needs about 25 minutes; 20 would need a
   different placement in CI than in the release flow, which was not done.
@@ -100,9 +100,10 @@ those two checks and of the outline script must fail. CI pins 4 threads for the 
 `signoff`, and runs two jobs at a time: the flow up to global placement, whose steps are serial, in
 one, and the model and simulations beside it in the other.
 
-From an empty build folder, `make ci` took 27.2 minutes (measured while a full flow run used 8 other
-threads of the machine), against an aim of 20 and the 37 minutes of the serial version. Its parts
-took these times.
+From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes on the release
+commit with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
+used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. The parts of
+the 27.2-minute run took these times.
 
 | Part | Time |
 |---|---|
