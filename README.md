@@ -100,8 +100,8 @@ those two checks and of the outline script must fail. CI pins 4 threads for the 
 `signoff`, and runs two jobs at a time: the flow up to global placement, whose steps are serial, in
 one, and the model and simulations beside it in the other.
 
-From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes on the release
-commit with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
+From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes at commit
+8ac080b with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
 used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. The parts of
 the 27.2-minute run took these times.
 
