@@ -71,8 +71,9 @@ Open and weak:
 
 - `make ci` takes 23.9 minutes, against an aim of 20 (below). Global placement alone takes 11 to
   12 minutes and hardly gains from threads (10.6 minutes at 8 threads in run 08, 11.1 at 4 in CI),
-  so the flow chain through the early sign-off run needs about 25 minutes; 20 would need a
-  different placement in CI than in the release flow, which was not done.
+  and with synthesis (5 minutes), the floorplan and the early sign-off run (3 to 3.5 minutes) the
+  serial flow chain fills almost all of the 23.9 minutes; 20 would need a different placement in CI
+  than in the release flow, which was not done.
 - Margins are thin in places: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at FF, and
   the two utilization counts 0.4 and 0.6 points inside their limits.
 - K5's product groups read -14.2 ps at SS on average: their launch buffers, which the tree stage
