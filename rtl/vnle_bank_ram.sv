@@ -4,6 +4,7 @@
 
 module vnle_bank_ram (
   input  logic        wclk,
+  input  logic        scan_en,
   input  logic        wen,
   input  logic [4:0]  waddr,
   input  logic [45:0] wdata,
@@ -13,7 +14,30 @@ module vnle_bank_ram (
   output logic [45:0] rdata
 );
 
-  // Enables pass straight through, because the callers hold them low when idle
+  logic wclk_gated;
+  logic rclk_gated;
+
+  // Macro clock gates
+  // Each port is clocked only in a cycle that writes or reads it, because
+  // the macro draws its clock pin energy on every edge, enabled or not.
+  // scan_en holds both open in shift, so that shift timing at the macro
+  // is that of an ungated pin and the enables' random scan values do not
+  // decide the macro clocks.
+  vnle_clock_gate u_wclk_gate (
+    .clk     (wclk),
+    .enable  (wen),
+    .scan_en (scan_en),
+    .gclk    (wclk_gated)
+  );
+
+  vnle_clock_gate u_rclk_gate (
+    .clk     (rclk),
+    .enable  (ren),
+    .scan_en (scan_en),
+    .gclk    (rclk_gated)
+  );
+
+  // Enables also reach the macro, because it qualifies its own accesses
   fakeregfile_32x46 u_macro (
     .rdata_out (rdata),
     .raddr_in  (raddr),
@@ -22,8 +46,8 @@ module vnle_bank_ram (
     .waddr_in  (waddr),
     .wen_in    (wen),
     .wmask_in  ({46{1'b1}}),
-    .rclk      (rclk),
-    .wclk      (wclk)
+    .rclk      (rclk_gated),
+    .wclk      (wclk_gated)
   );
 
 endmodule

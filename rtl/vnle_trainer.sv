@@ -136,6 +136,7 @@ module vnle_trainer #(
 
   vnle_history_ram u_history_ram0 (
     .wclk  (clk_rx),
+    .scan_en (scan_en),
     .wen   (hist_wen[0]),
     .waddr (hist_waddr),
     .wdata (hist_wdata),
@@ -147,6 +148,7 @@ module vnle_trainer #(
 
   vnle_history_ram u_history_ram1 (
     .wclk  (clk_rx),
+    .scan_en (scan_en),
     .wen   (hist_wen[1]),
     .waddr (hist_waddr),
     .wdata (hist_wdata),
@@ -280,6 +282,7 @@ module vnle_trainer #(
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     vnle_bank_ram u_bank_ram (
       .wclk  (clk_sol),
+      .scan_en (scan_en),
       .wen   (bank_wen[bank]),
       .waddr (bank_waddr[bank*5 +: 5]),
       .wdata (bank_wdata[bank*46 +: 46]),

@@ -10,6 +10,11 @@ module tb_wrappers;
   logic clk_b = 1'b0;
   int   errors = 0;
 
+  // Inputs change a clock-to-output delay after the edge, as from a
+  // flip-flop. With zero delay, Verilator lets the gated clocks see the
+  // new values.
+  localparam time output_delay = 1;
+
   always #555 clk_a = ~clk_a;
   always #643 clk_b = ~clk_b;
 
@@ -61,7 +66,7 @@ module tb_wrappers;
   // Enable driven from clk_a flops, as in the design, with random glitches in the high phase
   initial begin
     repeat (400) begin
-      @(posedge clk_a);
+      @(posedge clk_a); #(output_delay);
       enable <= $urandom_range(0, 1);
       scan_en <= ($urandom_range(0, 9) == 0);
       #($urandom_range(1, 500));
@@ -91,8 +96,10 @@ module tb_wrappers;
   logic [4:0]  bank_raddr;
   logic [45:0] bank_rdata;
   logic [45:0] bank_model [32];
+  logic        ram_scan_en = 1'b0;
 
   vnle_history_ram u_history (
+    .scan_en (ram_scan_en),
     .wclk  (clk_b),
     .wen   (history_wen),
     .waddr (history_waddr),
@@ -104,6 +111,7 @@ module tb_wrappers;
   );
 
   vnle_bank_ram u_bank (
+    .scan_en (ram_scan_en),
     .wclk  (clk_a),
     .wen   (bank_wen),
     .waddr (bank_waddr),
@@ -114,19 +122,33 @@ module tb_wrappers;
     .rdata (bank_rdata)
   );
 
+  // Macro clock pins pulse only on enabled edges, or on every edge in shift
+  int macro_pulses [4];
+  int port_edges [4];
+
+  always @(posedge u_history.u_macro.wclk) macro_pulses[0]++;
+  always @(posedge u_history.u_macro.rclk) macro_pulses[1]++;
+  always @(posedge u_bank.u_macro.wclk)    macro_pulses[2]++;
+  always @(posedge u_bank.u_macro.rclk)    macro_pulses[3]++;
+
+  always @(posedge clk_b) if (history_wen || ram_scan_en) port_edges[0]++;
+  always @(posedge clk_a) if (history_ren || ram_scan_en) port_edges[1]++;
+  always @(posedge clk_a) if (bank_wen || ram_scan_en)    port_edges[2]++;
+  always @(posedge clk_a) if (bank_ren || ram_scan_en)    port_edges[3]++;
+
   int reads = 0;
 
   initial begin
     // History: fill from clk_b, read back on clk_a with holds between reads
     for (int i = 0; i < 128; i++) begin
-      @(posedge clk_b);
+      @(posedge clk_b); #(output_delay);
       history_wen   <= 1'b1;
       history_waddr <= 7'(i);
       history_wdata <= {$urandom, $urandom};
       #1;
       history_model[i] = history_wdata;
     end
-    @(posedge clk_b);
+    @(posedge clk_b); #(output_delay);
     history_wen <= 1'b0;
     history_wdata <= '1;
     repeat (3) @(posedge clk_b);
@@ -135,10 +157,10 @@ module tb_wrappers;
       logic [6:0] address;
       logic [63:0] expected;
       address = 7'($urandom_range(0, 127));
-      @(posedge clk_a);
+      @(posedge clk_a); #(output_delay);
       history_ren   <= 1'b1;
       history_raddr <= address;
-      @(posedge clk_a);
+      @(posedge clk_a); #(output_delay);
       history_ren   <= 1'b0;
       history_raddr <= 7'($urandom);
       expected = history_model[address];
@@ -155,21 +177,21 @@ module tb_wrappers;
     // Bank: a write overwrites the whole word, reads hold while disabled
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 32; i++) begin
-        @(posedge clk_a);
+        @(posedge clk_a); #(output_delay);
         bank_wen   <= 1'b1;
         bank_waddr <= 5'(i);
         bank_wdata <= {$urandom, $urandom};
         #1;
         bank_model[i] = bank_wdata;
       end
-      @(posedge clk_a);
+      @(posedge clk_a); #(output_delay);
       bank_wen <= 1'b0;
       for (int i = 0; i < 32; i++) begin
         logic [45:0] expected;
-        @(posedge clk_a);
+        @(posedge clk_a); #(output_delay);
         bank_ren   <= 1'b1;
         bank_raddr <= 5'(31 - i);
-        @(posedge clk_a);
+        @(posedge clk_a); #(output_delay);
         bank_ren   <= 1'b0;
         expected = bank_model[31 - i];
         repeat (2) begin
@@ -183,7 +205,22 @@ module tb_wrappers;
       end
     end
 
+    // Shift: every edge reaches the macros
+    @(posedge clk_a); #(output_delay);
+    ram_scan_en <= 1'b1;
+    repeat (20) @(posedge clk_a);
+    #(output_delay);
+    ram_scan_en <= 1'b0;
+
     #10000;
+    for (int port = 0; port < 4; port++) begin
+      if (macro_pulses[port] != port_edges[port] || port_edges[port] == 0) begin
+        fail($sformatf("macro clock %0d pulsed %0d times for %0d enabled edges", port, macro_pulses[port],
+                       port_edges[port]));
+      end
+    end
+    $display("RESULT wrappers macro_pulses=%0d,%0d,%0d,%0d", macro_pulses[0], macro_pulses[1], macro_pulses[2],
+             macro_pulses[3]);
     $display("RESULT wrappers gated_pulses=%0d enabled_edges=%0d reads=%0d", gated_pulses, enabled_edges, reads);
     if (gated_pulses != enabled_edges) begin
       fail("gated clock pulse count differs from enabled edges");
