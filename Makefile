@@ -248,7 +248,7 @@ MEASURE_DIR  ?= build/measure
 FINAL_DB     := $(ECO_RESULTS)/6_final.odb
 OPENROAD_RUN := openroad -exit -no_splash -threads 4
 
-.PHONY: signoff-run measure signoff
+.PHONY: signoff-run measure clock-gates-bad signoff
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
@@ -266,11 +266,27 @@ measure:
 	    $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(MEASURE_DIR)/hold_$${corner#*:}.log 2>&1 || status=1; \
 	  tail -1 $(MEASURE_DIR)/hold_$${corner#*:}.log; \
 	done; \
-	for script in cell_mix outline; do \
+	for script in cell_mix outline clock_gates; do \
 	  DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/$$script.tcl > $(MEASURE_DIR)/$$script.log 2>&1 || status=1; \
 	  tail -1 $(MEASURE_DIR)/$$script.log; \
 	done; \
 	exit $$status
+
+# The damaged case needs a database whose macro clock pins are gated.
+# GATED_DB names it, the final database by default.
+GATED_DB ?= $(FINAL_DB)
+
+clock-gates-bad:
+	mkdir -p $(MEASURE_DIR)/bad
+	if CASE=tests/cases/clock_gates_bad.tcl DB=$(GATED_DB) $(OPENROAD_RUN) scripts/clock_gates.tcl \
+	     > $(MEASURE_DIR)/bad/clock_gates.log 2>&1; then \
+	  echo "clock-gates-bad: the damaged gates passed"; exit 1; \
+	fi
+	for fault in 'g_bank\[2\]\.u_bank_ram\.u_macro/rclk: wrong enable' 'u_history_ram1\.u_macro/wclk: no gate' \
+	             'g_bank\[6\]\.u_bank_ram\.u_macro/wclk: 2 gates' 'g_bank\[0\]\.u_bank_ram\.u_macro/wclk: SE not scan_en'; do \
+	  grep -q "^FAIL $$fault" $(MEASURE_DIR)/bad/clock_gates.log || { echo "clock-gates-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "clock-gates-bad: every fault detected"
 
 # Everything from a clean checkout to GDS, the sign-off run, then the
 # project's scripts; every step runs even when an earlier one fails.
