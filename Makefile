@@ -248,7 +248,7 @@ MEASURE_DIR  ?= build/measure
 FINAL_DB     := $(ECO_RESULTS)/6_final.odb
 OPENROAD_RUN := openroad -exit -no_splash -threads 4
 
-.PHONY: signoff-run measure clock-gates-bad signoff
+.PHONY: signoff-run measure clock-report-bad clock-gates-bad signoff
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
@@ -271,6 +271,21 @@ measure:
 	  tail -1 $(MEASURE_DIR)/$$script.log; \
 	done; \
 	exit $$status
+
+# The damaged tree is measured at SS in function mode, where its detour
+# puts one flip-flop past the insertion limit.
+clock-report-bad:
+	mkdir -p $(MEASURE_DIR)/bad
+	if CASE=tests/cases/clock_report_bad.tcl DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CORNER=slow MODE=func \
+	     OUT=$(MEASURE_DIR)/bad/offsets_slow_func.csv $(OPENROAD_RUN) scripts/clock_report.tcl \
+	     > $(MEASURE_DIR)/bad/clock_report.log 2>&1; then \
+	  echo "clock-report-bad: the damaged tree passed"; exit 1; \
+	fi
+	for fault in 'no clk_sol arrival at u_history_ram1\.u_macro/rclk' 'skew clk_sol' \
+	             'latest arrival clk_sol [0-9.]* ps at u_pass_ctrl\.'; do \
+	  grep -q "FAIL.*$$fault" $(MEASURE_DIR)/bad/clock_report.log || { echo "clock-report-bad: missed '$$fault'"; exit 1; }; \
+	done
+	echo "clock-report-bad: every fault detected"
 
 # The damaged case needs a database whose macro clock pins are gated.
 # GATED_DB names it, the final database by default.

@@ -219,7 +219,12 @@ foreach clock $clocks {
 # Insertion delay and skew
 # ----------------------------------------------------------------------
 # Insertion is the mean over every flip-flop of the domain, and skew the
-# spread of the flip-flops outside the late K5 group.
+# spread of the flip-flops outside the late K5 group. The latest arrival
+# is that of the domain's last flip-flop, K5 included, and it is held to
+# the same limit as the mean. Both are taken midway between the early and
+# late arrival, as the offsets are. The late arrival of the last
+# flip-flop carries the derates of the constraints and is printed for
+# information only.
 set insertion_target 270.0
 set insertion_limit  350.0
 set skew_limit        80.0
@@ -234,14 +239,18 @@ if {$unreached > 0} {
 set arrivals  [dict create]
 set products  [dict create]
 set reference [dict create]
+set insertion_rows {}
 puts ""
 puts "Clock tree of [file tail $::env(DB)], corner $corner, mode $mode"
 puts "Parasitics: $parasitics"
 puts ""
-puts [format "%-8s %9s %11s %9s %9s %9s %9s  %s" clock registers insertion target limit skew limit result]
-puts [format "%-8s %9s %11s %9s %9s %9s %9s" "" "" "mean ps" ps ps ps ps]
+puts [format "%-8s %9s %11s %9s %9s %9s %9s %9s  %s" clock registers insertion latest target limit skew limit result]
+puts [format "%-8s %9s %11s %9s %9s %9s %9s %9s" "" "" "mean ps" ps ps ps ps ps]
 foreach clock $clocks {
   set untimed {}
+  set latest      ""
+  set latest_pin  ""
+  set latest_late ""
   foreach pin [dict get $tree $clock register] {
     set found [clock_arrival $pin]
     if {![dict exists $found $clock]} {
@@ -249,6 +258,11 @@ foreach clock $clocks {
       continue
     }
     set time [midpoint [dict get $found $clock]]
+    if {$latest eq "" || $time > $latest} {
+      set latest      $time
+      set latest_pin  [get_full_name $pin]
+      set latest_late [lindex [dict get $found $clock] 1]
+    }
     if {[regexp $product_name [get_full_name [$pin instance]]]} {
       dict set products $clock [get_full_name $pin] $time
     } else {
@@ -260,7 +274,9 @@ foreach clock $clocks {
   }
   if {![dict exists $arrivals $clock]} {
     lappend failures "no timed flip-flop on $clock"
-    puts [format "%-8s %9d %11s %9.0f %9.0f %9s %9.0f  FAIL" $clock 0 - $insertion_target $insertion_limit - $skew_limit]
+    lappend insertion_rows [list $clock 0 "" "" "" no]
+    puts [format "%-8s %9d %11s %9s %9.0f %9.0f %9s %9.0f  FAIL" $clock 0 - - $insertion_target $insertion_limit - \
+      $skew_limit]
     continue
   }
 
@@ -275,11 +291,24 @@ foreach clock $clocks {
   if {$insertion > $insertion_limit} {
     lappend failures [format "insertion %s %.1f ps" $clock $insertion]
   }
+  if {$latest > $insertion_limit} {
+    lappend failures [format "latest arrival %s %.1f ps at %s" $clock $latest $latest_pin]
+  }
   if {$skew > $skew_limit} {
     lappend failures [format "skew %s %.1f ps (latest %s)" $clock $skew [lindex $ranked end-1]]
   }
-  puts [format "%-8s %9d %11.1f %9.0f %9.0f %9.1f %9.0f  %s" $clock [llength $times] $insertion $insertion_target \
-    $insertion_limit $skew $skew_limit [verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]]]
+  set within [expr {$insertion <= $insertion_limit && $latest <= $insertion_limit}]
+  lappend insertion_rows [list $clock [llength $times] [format %.1f $insertion] [format %.1f $latest] $latest_pin \
+    [expr {$within ? "yes" : "no"}] $latest_late]
+  puts [format "%-8s %9d %11.1f %9.1f %9.0f %9.0f %9.1f %9.0f  %s" $clock [llength $times] $insertion $latest \
+    $insertion_target $insertion_limit $skew $skew_limit [verdict [expr {$within && $skew <= $skew_limit}]]]
+}
+puts ""
+foreach row $insertion_rows {
+  lassign $row clock count insertion latest pin pass late
+  if {$pin ne ""} {
+    puts [format "%-8s latest flip-flop %s, late arrival %.1f ps" $clock $pin $late]
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -360,13 +389,19 @@ puts "Tolerance is $tolerance ps on each offset."
 # ----------------------------------------------------------------------
 # Offset table
 # ----------------------------------------------------------------------
+# The insertion rows, one a domain, leave the offset columns empty and
+# give the mean and latest arrival in columns of their own.
 if {[catch {
   file mkdir [file dirname $::env(OUT)]
   set stream [open $::env(OUT) w]
-  puts $stream "id,sinks,clock,reason,plan_ps,measured_ps,corner,mode,pass"
+  puts $stream "id,sinks,clock,reason,plan_ps,measured_ps,corner,mode,pass,mean_ps,latest_ps"
   foreach row $rows {
     lassign $row id name clock reason plan offset pass
-    puts $stream "$id,\"$name\",$clock,$reason,$plan,$offset,$corner,$mode,$pass"
+    puts $stream "$id,\"$name\",$clock,$reason,$plan,$offset,$corner,$mode,$pass,,"
+  }
+  foreach row $insertion_rows {
+    lassign $row clock count insertion latest pin pass
+    puts $stream "insertion,\"flip-flops ($count)\",$clock,insertion delay,,,$corner,$mode,$pass,$insertion,$latest"
   }
   close $stream
 } message]} {

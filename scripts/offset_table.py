@@ -42,6 +42,9 @@ def read_offsets(path, corner, mode, faults):
         rows = {}
         for row in reader:
             entry = {key: (row[column] or "").strip() for key, column in where.items()}
+            # Insertion rows of each domain, not offsets
+            if entry["id"] == "insertion":
+                continue
             place = path
             if entry["corner"] != corner or entry["mode"] != mode:
                 faults.append(f"{place} is for {entry['corner']} {entry['mode']}, want {corner} {mode}")

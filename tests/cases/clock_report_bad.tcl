@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 # Read clock of history macro 1 cut from the tree
 [[$block findInst u_history_ram1.u_macro] findITerm rclk] disconnect
 
-# Eight buffers in front of one pass control flip-flop
+# Eight buffers in front of one pass control flip-flop, which put it past
+# the skew limit and, at SS, its arrival past the insertion limit
 foreach inst [$block getInsts] {
   if {[string match u_pass_ctrl.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     set flop $inst

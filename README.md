@@ -130,12 +130,12 @@ The make targets are these.
 | `make check-scan-ports` | every scan port behind exactly one buffer |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
-| `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline, and the clock gate and enable of each macro clock pin |
+| `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: mean and latest insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline, and the clock gate and enable of each macro clock pin |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, then `measure`, `scan-flush` and `xprop`; fails where any of them fails |
 | `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty at SS and FF for mode func, netlist, SPEF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
-| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `clock-gates-bad` | the damaged cases of those scripts, each of which must fail (`clock-gates-bad` needs a database with gated macro clock pins, named by `GATED_DB`) |
+| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `clock-report-bad`, `clock-gates-bad` | the damaged cases of those scripts, each of which must fail (`clock-gates-bad` needs a database with gated macro clock pins, named by `GATED_DB`) |
 
 `NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
 fixed count. Results go to `build/`.
