@@ -469,3 +469,47 @@ handoff-docs: offset-table
 	python3 scripts/handoff/doc_tables.py splice \
 	  $(foreach name,offsets hold pins budgets scan signoff,--fragment $(name)=$(HANDOFF_DIR)/doc/$(name).rst) \
 	  doc/specification.rst doc/integration.rst
+
+# ======================================================================
+# Power by group, over the workload and idle
+# ======================================================================
+# The split reads the power check's own files in the sign-off run's
+# folder. The idle figure is the same check run again by signoff, on a
+# generated configuration that counts only the last POWER_IDLE_NS of the
+# workload. The bench waits 1 us and reads four registers after the last
+# tap strobe before it ends, so that window holds no burst.
+POWER_DIR     ?= build/power
+POWER_IDLE_NS ?= 1000
+POWER_SPLIT   := $(PYTHON_EXE) scripts/power_split.py
+
+.PHONY: power-idle power-split power-split-bad
+power-idle: $(POWER_DIR)/signoff-idle/report.json
+
+$(POWER_DIR)/signoff-idle/report.json: $(SIGNOFF_OUT)/report.json
+	mkdir -p $(POWER_DIR)
+	$(POWER_SPLIT) window --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_OUT) --idle-ns $(POWER_IDLE_NS) \
+	  --out $(POWER_DIR)/vnle_trainer_idle.toml
+	signoff run $(POWER_DIR)/vnle_trainer_idle.toml -j $(SIGNOFF_CORES) --only power --out $(POWER_DIR)/signoff-idle
+
+power-split: $(POWER_DIR)/signoff-idle/report.json
+	$(POWER_SPLIT) split --config $(SIGNOFF_CONFIG) --signoff $(SIGNOFF_OUT) --idle $(POWER_DIR)/signoff-idle \
+	  --odb $(FINAL_DB) --csv $(POWER_DIR)/power_split.csv > $(POWER_DIR)/power_split.txt || \
+	  { cat $(POWER_DIR)/power_split.txt; exit 1; }
+	cat $(POWER_DIR)/power_split.txt
+
+power-split-bad: $(POWER_DIR)/signoff-idle/report.json
+	$(PYTHON_EXE) tests/cases/power_split_bad.py $(SIGNOFF_OUT) $(POWER_DIR)/signoff-idle $(POWER_DIR)/bad
+	bad=$(POWER_DIR)/bad; \
+	for entry in missing:'instances.tsv is missing' unparsed:'unparsed number' total:'adds up to [0-9.]* mW, sign-off states' \
+	             busy:'rx_burst toggles in the idle window' whole:'counted the whole workload'; do \
+	  name=$${entry%%:*}; \
+	  case $$name in \
+	    busy|whole) folders="--signoff $(SIGNOFF_OUT) --idle $$bad/$$name" ;; \
+	    *) folders="--signoff $$bad/$$name" ;; \
+	  esac; \
+	  if $(POWER_SPLIT) split --config $(SIGNOFF_CONFIG) $$folders > $$bad/$$name.log 2>&1; then \
+	    echo "power-split-bad: $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "FAIL.*$${entry#*:}" $$bad/$$name.log || { echo "power-split-bad: $$name missed '$${entry#*:}'"; exit 1; }; \
+	  echo "power-split-bad: $$name failed as it must: $$(tail -n 1 $$bad/$$name.log)"; \
+	done

@@ -135,7 +135,8 @@ The make targets are these.
 | `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty at SS and FF for mode func, netlist, SPEF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
-| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad` | the damaged cases of those scripts, each of which must fail |
+| `make power-split` | sign-off's power by group (macros, clock tree, registers, logic) and by kind, over the workload and over its idle last microsecond (`make power-idle`, the power check run again on that window), each total equal to sign-off's |
+| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `power-split-bad` | the damaged cases of those scripts, each of which must fail |
 
 `NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
 fixed count. Results go to `build/`.
