@@ -469,3 +469,74 @@ handoff-docs: offset-table
 	python3 scripts/handoff/doc_tables.py splice \
 	  $(foreach name,offsets hold pins budgets scan signoff,--fragment $(name)=$(HANDOFF_DIR)/doc/$(name).rst) \
 	  doc/specification.rst doc/integration.rst
+
+# ======================================================================
+# Area by unit
+# ======================================================================
+# Each unit is synthesised alone by the flow's own scripts through
+# flow/unit.mk, once per mapping, and the table of the specification's
+# Size section is rebuilt from those runs, the flow's synthesis and the
+# final database. The unit runs are independent, so make -j runs them
+# side by side, each on one thread.
+AREA_DIR      ?= build/area
+AREA_RUN_ID   ?=
+AREA_SPEF     ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+AREA_OPENROAD := openroad -exit -no_splash -threads 1
+AREA_SYNTH    := $(foreach unit,solver solver_parts lane regressor pass_ctrl capture tap_port regs top_parts, \
+                   $(unit).speed $(unit).area) top.area
+AREA_UNITS    := vnle_regs* vnle_capture* vnle_regressor* vnle_lane* vnle_pass_ctrl* vnle_solver* vnle_rsqrt* \
+                 vnle_tap_port*
+
+AREA_TOP_solver        = vnle_solver
+AREA_TOP_solver_parts  = vnle_solver
+AREA_KEEP_solver_parts = vnle_solver_mac* vnle_rsqrt*
+AREA_TOP_lane          = vnle_lane
+AREA_TOP_regressor     = vnle_regressor
+AREA_TOP_pass_ctrl     = vnle_pass_ctrl
+AREA_TOP_capture       = vnle_capture
+AREA_TOP_tap_port      = vnle_tap_port
+AREA_TOP_regs          = vnle_regs
+AREA_TOP_top_parts     = vnle_trainer
+AREA_KEEP_top_parts    = $(AREA_UNITS)
+AREA_TOP_top           = vnle_trainer
+
+.PHONY: area-table area-table-bad
+
+$(AREA_DIR)/synth/%/done: $(SYNTH_INPUTS) flow/unit.mk flow/unit_keep.tcl
+	mkdir -p $(AREA_DIR)/synth/$*
+	UNIT_KEEP="$(AREA_KEEP_$(basename $*))" \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/unit.mk \
+	  WORK_HOME=$(abspath $(AREA_DIR))/synth/$* NUM_CORES=1 RTL_FILES="$(RTL_FILES)" \
+	  UNIT_TOP=$(AREA_TOP_$(basename $*)) UNIT_NAME=$* UNIT_ABC_AREA=$(if $(filter .area,$(suffix $*)),1,0) \
+	  do-yosys-canonicalize do-yosys > $(AREA_DIR)/synth/$*.log 2>&1
+	touch $@
+
+$(AREA_DIR)/final.instances: scripts/area_dump.tcl
+	mkdir -p $(AREA_DIR)
+	DB=$(FINAL_DB) SPEF=$(AREA_SPEF) OUT=$(AREA_DIR)/final $(AREA_OPENROAD) scripts/area_dump.tcl \
+	  > $(AREA_DIR)/area_dump.log 2>&1 || { grep FAIL $(AREA_DIR)/area_dump.log; exit 1; }
+	tail -n 1 $(AREA_DIR)/area_dump.log
+
+area-table: $(foreach run,$(AREA_SYNTH),$(AREA_DIR)/synth/$(run)/done) $(AREA_DIR)/final.instances
+	test -n "$(AREA_RUN_ID)" || { echo "area-table: name the run, e.g. AREA_RUN_ID='run 08'"; exit 1; }
+	python3 scripts/area_table.py --units $(AREA_DIR)/synth --netlist $(RESULTS)/1_2_yosys.v \
+	  --stat $(FLOW_DIR)/reports/asap7/vnle_trainer/base/synth_stat.txt --dump $(AREA_DIR)/final \
+	  --run "$(AREA_RUN_ID)" --source "commit $$(git rev-parse --short HEAD)" --out $(AREA_DIR)/area.rst
+	python3 scripts/handoff/doc_tables.py splice --fragment area=$(AREA_DIR)/area.rst doc/specification.rst
+
+# A netlist that its report does not count, and a dump with a broken line
+area-table-bad:
+	mkdir -p $(AREA_DIR)/bad
+	for case in 'synth_stat_bad.txt:final:counts 82215' 'synth_stat.txt:bad:unparsed line'; do \
+	  stat=$${case%%:*}; rest=$${case#*:}; dump=$${rest%%:*}; fault=$${rest#*:}; \
+	  if [ $$stat = synth_stat.txt ]; then stat=$(FLOW_DIR)/reports/asap7/vnle_trainer/base/$$stat; \
+	  else stat=tests/cases/area_bad/$$stat; fi; \
+	  if [ $$dump = bad ]; then dump=tests/cases/area_bad/final; else dump=$(AREA_DIR)/final; fi; \
+	  if python3 scripts/area_table.py --units $(AREA_DIR)/synth --netlist $(RESULTS)/1_2_yosys.v --stat $$stat \
+	       --dump $$dump --run "damaged case" --source "damaged case" --out $(AREA_DIR)/bad/area.rst \
+	       > $(AREA_DIR)/bad/area_table.log 2>&1; then \
+	    echo "area-table-bad: the damaged case passed ($$fault)"; exit 1; \
+	  fi; \
+	  grep -q "FAIL.*$$fault" $(AREA_DIR)/bad/area_table.log || { echo "area-table-bad: missed '$$fault'"; exit 1; }; \
+	  echo "area-table-bad: failed on '$$fault' as it must"; \
+	done

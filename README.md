@@ -135,7 +135,8 @@ The make targets are these.
 | `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty at SS and FF for mode func, netlist, SPEF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
-| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad` | the damaged cases of those scripts, each of which must fail |
+| `make area-table AREA_RUN_ID=...` | synthesises every unit alone in both mappings with the flow's settings (`flow/unit.mk`, one thread per run under `make -j`), splits the flow's netlist and the final database by unit and cell family, and writes the table of the specification's Size section |
+| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `area-table-bad` | the damaged cases of those scripts, each of which must fail |
 
 `NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
 fixed count. Results go to `build/`.
