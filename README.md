@@ -136,7 +136,8 @@ The make targets are these.
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
 | `make power-split` | sign-off's power by group (macros, clock tree, registers, logic) and by kind, over the workload and over its idle last microsecond (`make power-idle`, the power check run again on that window), each total equal to sign-off's |
-| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `clock-report-bad`, `clock-gates-bad`, `power-split-bad` | the damaged cases of those scripts, each of which must fail (`clock-gates-bad` needs a database with gated macro clock pins, named by `GATED_DB`) |
+| `make area-table AREA_RUN_ID=...` | synthesises every unit alone in both mappings with the flow's settings (`flow/unit.mk`, one thread per run under `make -j`), splits the flow's netlist and the final database by unit and cell family, and writes the table of the specification's Size section |
+| `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `clock-report-bad`, `clock-gates-bad`, `power-split-bad`, `area-table-bad` | the damaged cases of those scripts, each of which must fail (`clock-gates-bad` needs a database with gated macro clock pins, named by `GATED_DB`) |
 
 `NUM_CORES` (default 8, 4 in `make ci`) sets the flow's threads; runs repeat exactly only at a
 fixed count. Results go to `build/`.
