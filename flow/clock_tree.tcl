@@ -18,6 +18,7 @@ set launch_buffer  BUFx8_ASAP7_75t_L
 set offset_buffer  BUFx4_ASAP7_75t_L
 set group_buffer   BUFx8_ASAP7_75t_SL
 set pin_buffer     BUFx6f_ASAP7_75t_SL
+set gate_cell      ICGx2_ASAP7_75t_L
 set balance_rounds 3
 set balance_window 25
 
@@ -29,10 +30,21 @@ source $::env(FLOW_SCRIPTS)/offset_plan.tcl
 
 # One buffer of each branch is resized among these to trim it. Mixed
 # thresholds give steps of a few ps.
-set trim_cells {
+set ::trim_cells {
   BUFx2_ASAP7_75t_SL  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   BUFx3_ASAP7_75t_SL  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+}
+set ::group_trim_cells {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+
+proc branch_trim_cells {branch} {
+  if {[dict get $branch id] eq "K5"} {
+    return $::group_trim_cells
+  }
+  return $::trim_cells
 }
 
 set block [ord::get_db_block]
@@ -403,12 +415,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # Offset branches (K1 to K5)
 # ----------------------------------------------------------------------
 # Each macro clock pin gets a branch of its own: a launch buffer on an
-# upper tree net or the port net, placed at that net's driver, then an
-# offset buffer and a pin buffer at the pin. The product registers of
-# each leaf get a launch buffer on an upper net of their gated branch and
-# a group buffer at the registers. The trimmed buffer (the offset buffer,
-# or a group's launch buffer) never drives a clock pin, so its size
-# leaves the pin slew alone.
+# upper tree net or the port net, placed at that net's driver, then the
+# pin's clock gate, an offset buffer and a pin buffer at the pin. The
+# gate never drives the 25 fF pin, whose slew and corner spread would
+# break the limits. The product registers of each leaf get a launch
+# buffer on an upper net of their gated branch and a group buffer at the
+# registers. The trimmed buffer (the offset buffer, or a group's launch
+# buffer) never drives a clock pin, so its size leaves the pin slew
+# alone. A group's launch buffer is trimmed among LVT sizes only, so that
+# the trim on the routed block can still move the group both ways.
 set branches {}
 foreach {id master pin_name clock plan} $offset_plan {
   if {$master eq "product"} {
@@ -420,12 +435,26 @@ foreach {id master pin_name clock plan} $offset_plan {
       continue
     }
     set iterm [$inst findITerm $pin_name]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
     lassign [$iterm getAvgXY] found x y
-    lappend branches [dict create id $id clock $clock plan $plan sinks [list $iterm] \
-                        place [microns $x $y] root [[[$block findBTerm $clock] getNet] getName]]
+    set place [microns $x $y]
+    set gate ""
+    set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+      set scale [$block getDbUnitsPerMicron]
+      $gate setLocation [expr {round([lindex $place 0] * $scale)}] [expr {round([lindex $place 1] * $scale)}]
+      $gate setPlacementStatus PLACED
+      refresh_nets [list [[$gate findITerm ENA] getNet] [[$gate findITerm GCLK] getNet]]
+      set entries [list [$gate findITerm CLK]]
+    } else {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      set entries [list $iterm]
+    }
+    lappend branches [dict create id $id clock $clock plan $plan sinks [list $iterm] entries $entries gate $gate \
+                        place $place root [[[$block findBTerm $clock] getNet] getName]]
   }
 }
 
@@ -450,7 +479,7 @@ foreach record $records {
   }
   set place [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
   lappend branches [dict create id K5 clock [dict get $record clock] plan $product_plan \
-                      sinks $pins place $place root [dict get $record branch] leaf [dict get $record net]]
+                      sinks $pins entries $pins gate "" place $place root [dict get $record branch] leaf [dict get $record net]]
   incr product_count [llength $pins]
 }
 puts "clock_tree: $product_count product registers in K5, [llength $branches] branches"
@@ -466,6 +495,11 @@ foreach record $records {
     continue
   }
   if {[llength [dict get $record registers]] || [llength [dict get $record gates]]} {
+    continue
+  }
+  # A clock gate drives its whole gated tree, and launch buffers on its
+  # output slowed every register behind it by 10 ps.
+  if {[dict get $record driver] ne "NULL" && [string match ICG* [[[dict get $record driver] getMaster] getName]]} {
     continue
   }
   if {[dict get $record driver] eq "NULL"} {
@@ -485,7 +519,7 @@ update_refs
 
 # Initial choice: the latest upper net whose arrival, plus an estimate of
 # the branch delay for its distance, stays at or before the plan.
-set base_delay  {macro 60 group 45}
+set base_delay  {macro 60 gate 85 group 45}
 set ::wire_delay 0.25
 
 # Offsets of the upper nets, kept for one pass of choices
@@ -520,6 +554,9 @@ measure_upper
 set index 0
 foreach branch $branches {
   set kind [expr {[dict get $branch id] eq "K5" ? "group" : "macro"}]
+  if {[dict get $branch gate] ne ""} {
+    set kind gate
+  }
   set best [choose_source $branch [dict get $base_delay $kind]]
   if {$best eq ""} {
     set earliest ""
@@ -534,7 +571,7 @@ foreach branch $branches {
   }
   set candidate [lindex $best 0]
   set net [lindex $candidate 0]
-  foreach iterm [dict get $branch sinks] {
+  foreach iterm [dict get $branch entries] {
     move_iterm $iterm $net
   }
   lset branches $index [dict set branch source $candidate]
@@ -569,7 +606,12 @@ foreach branch $branches {
   } else {
     set last   [clock_buffer $pin_buffer $sinks clock_pin $place]
     set trim   [clock_buffer $offset_buffer [list [$last findITerm A]] clock_offset $place]
-    set launch [clock_buffer $launch_buffer [list [$trim findITerm A]] clock_launch $launch_place]
+    if {[dict get $branch gate] ne ""} {
+      set head [[dict get $branch gate] findITerm CLK]
+    } else {
+      set head [$trim findITerm A]
+    }
+    set launch [clock_buffer $launch_buffer [list $head] clock_launch $launch_place]
   }
   dict set branch last $last
   dict set branch launch $launch
@@ -658,13 +700,17 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
   set errors {}
-  foreach cell $trim_cells {
+  foreach cell [lsort -unique [concat $::trim_cells $::group_trim_cells]] {
     foreach branch $branches {
-      resize [dict get $branch trim] $cell
+      if {$cell in [branch_trim_cells $branch]} {
+        resize [dict get $branch trim] $cell
+      }
     }
     sta::find_timing
     foreach branch $branches {
-      dict lappend errors [dict get $branch trim] $cell [expr {[branch_offset $branch] - [dict get $branch plan]}]
+      if {$cell in [branch_trim_cells $branch]} {
+        dict lappend errors [dict get $branch trim] $cell [expr {[branch_offset $branch] - [dict get $branch plan]}]
+      }
     }
   }
   foreach branch $branches {

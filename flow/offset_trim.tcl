@@ -10,8 +10,8 @@
 # Trim on the Routed Block).
 #
 # Here each branch is trimmed on the extracted offsets by the threshold
-# flavour (SLVT, LVT, RVT) of its launch and offset buffers, or of the
-# launch buffer of a product group. The flavours of one ASAP7 buffer
+# flavour (SLVT, LVT, RVT) of its launch buffer, clock gate and offset
+# buffers, or of the launch and offset buffers of a product group. The flavours of one ASAP7 buffer
 # share outline and pins, so the wiring stays valid and nothing is
 # routed again. The buffer that drives the clock pins keeps its cell, so
 # the pin slew stays as built. Each branch takes the flavours that put
@@ -140,13 +140,24 @@ proc trim_driver {iterm} {
   return [[$net getFirstOutput] getInst]
 }
 
-# The branch buffers from the one that drives the sinks up to the launch
+# The branch cells from the one that drives the sinks up to the launch,
+# through a macro pin's clock gate
 proc trim_chain {iterm} {
   set chain {}
   set inst [trim_driver $iterm]
-  while {$inst ne "NULL" && [regexp $::trim_branch_names [$inst getName]]} {
-    lappend chain $inst
-    set inst [trim_driver [$inst findITerm A]]
+  while {$inst ne "NULL"} {
+    if {[regexp $::trim_branch_names [$inst getName]]} {
+      lappend chain $inst
+      if {[string match clock_launch_* [$inst getName]]} {
+        break
+      }
+      set inst [trim_driver [$inst findITerm A]]
+    } elseif {[llength $chain] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      set inst [trim_driver [$inst findITerm CLK]]
+    } else {
+      break
+    }
   }
   if {![llength $chain] || ![string match clock_launch_* [[lindex $chain end] getName]]} {
     error "offset_trim: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no branch up to a launch buffer"
@@ -200,7 +211,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set chain [trim_chain $iterm]
-  dict lappend groups [[lindex $chain 0] getName] [list [get_pins "[$inst getName]/CLK"] [lindex $chain end]]
+  dict lappend groups [[lindex $chain 0] getName] [list [get_pins "[$inst getName]/CLK"] [lrange $chain 1 end]]
 }
 set product_count 0
 dict for {group members} $groups {
@@ -211,7 +222,7 @@ dict for {group members} $groups {
   incr product_count [llength $pins]
   lappend branches [dict create id K5 clock $product_clock plan $product_plan \
                       name "[llength $pins] product registers under $group" pins $pins \
-                      buffers [list [lindex $members 0 1]]]
+                      buffers [lindex $members 0 1]]
 }
 if {$product_count != 184} {
   error "offset_trim: expected 184 product registers, found $product_count"
