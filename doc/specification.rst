@@ -1533,27 +1533,107 @@ beside 1,379 um2 of macros, 52.9% of the core less the macros and 55.6% of the
 whole core with the macros, as the sign-off run counts it. From run 08 the core
 is 127.44 um by 191.16 um (2,360 sites by 708 rows, 24,361 um2), which puts
 those areas at 51.6% and 54.4%, each 0.6 points inside the limits of 51% and
-55%, in a die of 25,054 um2 against the goal of at most 25,200 um2. The regions below are given on the planned core, in um from its
-south-west corner, and the flow stretches them with the core.
+55%, in a die of 25,054 um2 against the goal of at most 25,200 um2.
 
-===============  ============  ==========  ========================================
-Region           x (um)        y (um)      Contents
-===============  ============  ==========  ========================================
-West strip       0 to 12       full        capture, pass-through stages 1 to 3
-History          12 to 22.5    44 to 115   two macros with halos, pins east
-Regressor        22.5 to 32    55 to 105   term builder, broadcast source
-Lanes            12 to 54      the rest    lanes around history and regressor
-Banks west       54 to 62.5    40 to 120   four banks with halos, pins east
-Solver           62.5 to 92    full        MACs between the banks, rsqrt, sequencer
-Solver           54 to 100.5   outside     above and below the bank columns
-Banks east       92 to 100.5   40 to 120   four banks with halos, pins west
-East strip       100.5 to 106  full        stages 4 and 5, tap port
-Register port    30 to 54      150 to 159  at the north pins
-===============  ============  ==========  ========================================
+Release 1.2 shrinks the core with the cells. For about 10,700 um2 of cells and
+taps it is about 121.7 um by 182.5 um, in a die of about 123.8 um by 184.7 um
+(at most 23,000 um2). The size is chosen from the synthesized area and set by
+``CORE_WIDTH`` and ``CORE_HEIGHT`` with a core margin of 1.08 um. The height
+is rounded to an even number of 0.27 um rows, so that the south and north rows
+end on the same followpin net, and the width to the whole number of 0.054 um
+sites nearest to two thirds of the height. For 182.52 um (676 rows) this gives
+121.662 um (2,253 sites).
 
-The pass-through crosses the block on M6. The term broadcast runs north and
-south on M5 and M7. Macros keep halos for taps and their hold buffers, and the
-channels between them carry soft blockages.
+10.1 Regions
+------------
+
+The regions are derived in um from the actual core by ``flow/regions.tcl``,
+and the macro and pin scripts place from them, so that the floorplan works on
+any core from about 118 x 177 um to 128 x 192 um. Each region of standard
+cells gets the share of the free core (the core less the macros) that its
+cells held of the total in run 08. A cell was counted with the registers that
+it drives. All regions then stand at the same density on any core. The shares
+are listed below (um2 of run 08's placed cells).
+
+================  ======  =====================================================
+Share             Cells   Contents
+================  ======  =====================================================
+West strip        962     capture, pass-through stages 1 to 3, input buffers
+Lanes             4,547   lanes 3,656, regressor 466, pass control 258,
+                          register port 150, history pin buffers 17
+Solver            5,457   solver 5,377, bank pin buffers 80
+East strip        722     pass-through stages 4 and 5, tap port
+================  ======  =====================================================
+
+The regions follow from these rules, with x edges on the site grid and y edges
+on the row grid of the core.
+
+* The west strip is as wide as its share over the core height.
+* A macro column holds a 0.5 um wall on the macro's back, the macro, the 1 um
+  halo and a band on the pin side that holds five BUFx2 per macro input pin
+  over the macro's height: 2.30 um for a bank (106 inputs) and 1.59 um for a
+  history macro (146 inputs), rounded up to sites. The history column follows
+  the west strip.
+* The bank stack spans the middle half of the core height. Its gap (half the
+  height less the four banks, over five) stands below, between and above the
+  banks, and the history stack uses the same gap. Both stacks are centred.
+* The regressor lies east of the history column, over the history macros'
+  height, as wide as its cells need at the common density.
+* The west bank column starts where the area west of it holds the history
+  macros and the shares of the west strip and the lanes.
+* The east strip is as wide as its share, and the east bank column lies
+  against it. The solver takes what is left between the bank columns, and
+  above and below them.
+* The register region lies at the north edge and ends at the west bank column.
+  It reaches one pin pitch beyond each end of its pin run and is as deep as
+  its cells need.
+
+In run 08 the rows 1 to 4 um from the macros' pin edges were 14% to 73% full
+(40% on average), and the macros' inputs had 5 hold buffers in all, so the
+band keeps the capacity of run 08's bank channel (2.64 um) with room to spare.
+The regions of the 121.662 x 182.52 um core are listed below, in um from the
+core's south-west corner.
+
+===============  ==================  ==================  ========================================
+Region           x (um)              y (um)              Contents
+===============  ==================  ==================  ========================================
+West strip       0 to 9.396          full                capture, pass-through stages 1 to 3
+History          9.396 to 20.876     50.490 to 132.030   two macros with halos, pins east
+Regressor        20.876 to 32.400    55.302 to 127.218   term builder, broadcast source
+Lanes            9.396 to 56.862     the rest            lanes around history and regressor
+Banks west       56.862 to 66.764    45.630 to 136.890   four banks with halos, pins east
+Solver           66.764 to 104.686   full                MACs between the banks, rsqrt, sequencer
+Solver           56.862 to 114.588   outside             above and below the bank columns
+Banks east       104.686 to 114.588  45.630 to 136.890   four banks with halos, pins west
+East strip       114.588 to 121.662  full                stages 4 and 5, tap port
+Register port    34.398 to 56.862    170.640 to 182.520  at the north pins
+===============  ==================  ==================  ========================================
+
+The banks stand 4.8 um apart and the history macros 4.75 um. The pass-through
+crosses the block on M6. The term broadcast runs north and south on M5 and M7.
+Macros keep halos for taps and their hold buffers, and the channels between
+them carry soft blockages.
+
+10.2 Pins
+---------
+
+The pin runs are placed in um from the core by ``flow/pins.tcl``, in bit
+order. Runs keep 4 um from the core's corners and 2 um between groups.
+
+=====  =========================================  ======  ====================================
+Edge   Groups, in order from the south or west    Pitch   Place
+=====  =========================================  ======  ====================================
+East   eq_data, tap_coef, tap_strobe              0.24    filled from the north end
+West   rx_data, rx_burst, clk_rx, rst_rx_n        0.24    rx_data at the heights of eq_data
+North  reg_req to rst_reg_n (77 pins)             0.288   centred on the register region
+South  clk_sol, rst_sol_n, scan_en, test_mode,    0.48    centred on the solver
+       scan_in, scan_out
+=====  =========================================  ======  ====================================
+
+The east edge is filled from its north end so that the sample bus lies as near
+to the middle of the history stack as the tap port run allows. On the
+121.662 x 182.52 um core the sample bus spans 31.0 to 122.9 um and the tap
+coefficients 124.9 to 176.5 um.
 
 11. Power Grid
 ==============
@@ -1590,7 +1670,11 @@ rails of its own 6 um width, so the banks set the grid above M4.
 
 The straps are listed below. A pitch is that of one net, and the two nets
 alternate at half of it. M7 straps of the core lie centred under the M9
-straps of their net, so the M7, M8 and M9 crossings stack in one place.
+straps of their net, so the M7, M8 and M9 crossings stack in one place. The
+M7, M8 and M9 patterns are centred on the core, with the outer straps at
+least 0.55 um inside its edges, so that no strap overhangs the core and the
+M9 pins lie symmetric on any core size. With the fixed offset of run 08 the
+outer M8 strap of a 182.52 um core would reach 0.53 um past the core.
 
 =====  ==========  ==========  ==========  =====================================
 Layer  Direction   Width (um)  Pitch (um)  Extent

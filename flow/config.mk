@@ -67,7 +67,9 @@ export ABC_AREA           = 0
 # The planned core was 106 um by 159 um. The first full placement held
 # 13,160 um2 at 78%, and the pipelined solver's placement 12,415 um2, so
 # the core keeps 1.5:1 and grows to put the placed design near 52%, with
-# the clock tree and repair still to come. Regions and pins stretch with it.
+# the clock tree and repair still to come. regions.tcl derives the regions
+# and pin runs from the core, so any size of whole sites and an even number
+# of rows may be set here.
 # Run 07 finished with 11,867 um2 of cells and taps and 1,379 um2 of
 # macros in a 125.98 x 189 um core: 52.9% by the own count and 55.6% by
 # the sign-off count, against 51% to 55% for both. This core (2,360 sites

@@ -18,10 +18,14 @@ proc macros_by_index {master} {
   return $found
 }
 
-# Stacks macros south to north in a region with equal gaps. The column is
-# wider than the macros, and the spare width lies on the pin side.
+# Stacks macros south to north in a region with equal gaps below, between
+# and above them. The column is wider than the macros, and the spare width
+# lies on the pin side. Corners fall on the site and row grid of the core.
 proc stack_macros {insts region orientation} {
   set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set core   [[ord::get_db_block] getCoreArea]
+  set core_x [expr {[$core xMin] / $micron}]
+  set core_y [expr {[$core yMin] / $micron}]
   lassign [region_box $region] x0 y0 x1 y1
   set master [[lindex $insts 0] getMaster]
   set width  [expr {[$master getWidth] / $micron}]
@@ -32,11 +36,12 @@ proc stack_macros {insts region orientation} {
   }
 
   # Pins on the macro's west edge face west in R0 and east in MY.
-  set wall 0.5
-  set x [expr {$orientation eq "MY" ? $x0 + $wall : $x1 - $wall - $width}]
+  set x [expr {$orientation eq "MY" ? $x0 + $::macro_wall : $x1 - $::macro_wall - $width}]
+  set x [expr {$core_x + [snap [expr {$x - $core_x}] $::site_width]}]
   set y [expr {$y0 + $gap}]
   foreach inst $insts {
-    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
+    set row_y [expr {$core_y + [snap [expr {$y - $core_y}] $::row_height]}]
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $row_y]
     set y [expr {$y + $height + $gap}]
   }
 }

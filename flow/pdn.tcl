@@ -20,13 +20,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on one spot.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The M7, M8 and M9 patterns are centred on the core, so that the outer
+# straps keep equal margins of at least 0.55 um from the core edges. A
+# fixed offset leaves one side's outer strap hanging over the core edge on
+# some core sizes, and the M9 pins lopsided.
+proc centred_offset {length} {
+  set pitch  2.7
+  set width  1.6
+  set margin 0.55
+  set steps [expr {floor(($length - $width - 2 * $margin) / $pitch)}]
+  expr {($length - $steps * $pitch) / 2}
+}
+
+set micron   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set core     [[ord::get_db_block] getCoreArea]
+set offset_x [format %.3f [centred_offset [expr {[$core dx] / $micron}]]]
+set offset_y [format %.3f [centred_offset [expr {[$core dy] / $micron}]]]
+
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -pitch 5.40 -offset 0.300 -spacing 0.072
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -pitch 5.40 -offset 0.513 -spacing 0.096
-add_pdn_stripe  -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 1.350 -spacing 2.412
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -pitch 5.40 -offset 1.350 -spacing 1.100
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -pitch 5.40 -offset 1.350 -spacing 1.100
+add_pdn_stripe  -grid core -layer M7 -width 0.288 -pitch 10.8 -offset $offset_x -spacing 2.412
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -pitch 5.40 -offset $offset_y -spacing 1.100
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -pitch 5.40 -offset $offset_x -spacing 1.100
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -22,19 +22,18 @@ proc port_bits {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-# Places ports on one edge of the die, one pitch apart, from a start in plan
-# coordinates that stretches with the core.
+# Places ports on one edge of the die, one pitch apart, from a start in um
+# along the core edge, from its south (west, east) or west (north, south)
+# end.
 proc place_run {edge ports start pitch} {
-  set block   [ord::get_db_block]
-  set micron  [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set core    [$block getCoreArea]
-  set die     [$block getDieArea]
-  set scale_x [expr {([$core xMax] - [$core xMin]) / $micron / $::plan_width}]
-  set scale_y [expr {([$core yMax] - [$core yMin]) / $micron / $::plan_height}]
-  set offset  0.0
+  set block  [ord::get_db_block]
+  set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set core   [$block getCoreArea]
+  set die    [$block getDieArea]
+  set offset 0.0
   foreach port $ports {
-    set along_x [expr {[$core xMin] / $micron + $start * $scale_x + $offset}]
-    set along_y [expr {[$core yMin] / $micron + $start * $scale_y + $offset}]
+    set along_x [expr {[$core xMin] / $micron + $start + $offset}]
+    set along_y [expr {[$core yMin] / $micron + $start + $offset}]
     switch $edge {
       west  { set layer M4; set size {0.240 0.024}; set location [list [expr {[$die xMin] / $micron}] $along_y] }
       east  { set layer M4; set size {0.240 0.024}; set location [list [expr {[$die xMax] / $micron}] $along_y] }
@@ -46,22 +45,42 @@ proc place_run {edge ports start pitch} {
   }
 }
 
+# Start of a run of ports centred on a point along the core edge
+proc centred_start {ports pitch centre} {
+  expr {$centre - ([llength $ports] - 1) * $pitch / 2.0}
+}
+
+set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set regions     [derive_regions]
+set run_end     4.0
+set run_gap     2.0
+
+# ----------------------------------------------------------------------
+# East edge, clk_rx outputs
+# ----------------------------------------------------------------------
+# The edge fills from its north end, tap port first, so that the sample
+# bus lies as near to the middle of the history stack as the tap run lets.
+set tap_strobe_y [expr {$core_height - $run_end}]
+set tap_coef     [port_bits tap_coef]
+set tap_coef_y   [expr {$tap_strobe_y - $run_gap - ([llength $tap_coef] - 1) * 0.24}]
+set eq_data      [port_bits eq_data]
+set eq_data_y    [expr {$tap_coef_y - $run_gap - ([llength $eq_data] - 1) * 0.24}]
+
+place_run east $eq_data                      $eq_data_y    0.24
+place_run east $tap_coef                     $tap_coef_y   0.24
+place_run east [port_bits tap_strobe]        $tap_strobe_y 0.00
+
 # ----------------------------------------------------------------------
 # West edge, clk_rx inputs
 # ----------------------------------------------------------------------
 # The sample bus enters and leaves at the same heights, so it runs straight
 # across the block.
-place_run west [port_bits rx_data]                          4.00 0.24
-place_run west [port_bits rx_burst]                       100.00 0.00
-place_run west [port_bits clk_rx]                         102.00 0.00
-place_run west [port_bits rst_rx_n]                       104.00 0.00
+set rx_top [expr {$eq_data_y + ([llength $eq_data] - 1) * 0.24}]
 
-# ----------------------------------------------------------------------
-# East edge, clk_rx outputs
-# ----------------------------------------------------------------------
-place_run east [port_bits eq_data]                          4.00 0.24
-place_run east [port_bits tap_coef]                       100.00 0.24
-place_run east [port_bits tap_strobe]                     152.00 0.00
+place_run west [port_bits rx_data]           $eq_data_y                         0.24
+place_run west [port_bits rx_burst]          [expr {$rx_top + $run_gap}]        0.00
+place_run west [port_bits clk_rx]            [expr {$rx_top + 2 * $run_gap}]    0.00
+place_run west [port_bits rst_rx_n]          [expr {$rx_top + 3 * $run_gap}]    0.00
 
 # ----------------------------------------------------------------------
 # North edge, register port over its region
@@ -69,12 +88,14 @@ place_run east [port_bits tap_strobe]                     152.00 0.00
 set register_ports [concat \
   [port_bits reg_req] [port_bits reg_wr] [port_bits reg_addr] [port_bits reg_wdata] \
   [port_bits reg_ack] [port_bits reg_rdata] [port_bits clk_reg] [port_bits rst_reg_n]]
-place_run north $register_ports                            31.00 0.288
+lassign [dict get $regions registers] x0 - x1 -
+place_run north $register_ports [centred_start $register_ports $::register_pitch [expr {($x0 + $x1) / 2}]] $::register_pitch
 
 # ----------------------------------------------------------------------
-# South edge, clk_sol and test
+# South edge, clk_sol and test, under the solver
 # ----------------------------------------------------------------------
 set south_ports [concat \
   [port_bits clk_sol] [port_bits rst_sol_n] [port_bits scan_en] [port_bits test_mode] \
   [port_bits scan_in] [port_bits scan_out]]
-place_run south $south_ports                               50.00 0.48
+lassign [dict get $regions solver] x0 - x1 -
+place_run south $south_ports [centred_start $south_ports 0.48 [expr {($x0 + $x1) / 2}]] 0.48
