@@ -47,7 +47,9 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # The platform assigns DONT_USE_CELLS after this file, hence override.
 # DFFHQx4 has no scan twin, so flops stay DFFHQN and are swapped for SDFH.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform's bar on the small xp and x1p drives is lifted. They took
+# 1,158 um2 more off the placed cells of run 09b (specification, Size).
+override export DONT_USE_CELLS = SDF* ICG* DFFHQx4*
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -59,25 +61,26 @@ export SYNTH_HIERARCHICAL = 0
 # recoded one-hot).
 export SYNTH_ARGS         = -noabc -nofsm
 export ADDER_MAP_FILE     =
-export ABC_AREA           = 0
+# The area script maps the flat design against its own longest path, so
+# units far from the solver's paths get area recovery.
+export ABC_AREA           = 1
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# The planned core was 106 um by 159 um. The first full placement held
-# 13,160 um2 at 78%, and the pipelined solver's placement 12,415 um2, so
-# the core keeps 1.5:1 and grows to put the placed design near 52%, with
-# the clock tree and repair still to come. regions.tcl derives the regions
-# and pin runs from the core, so any size of whole sites and an even number
-# of rows may be set here.
-# Run 07 finished with 11,867 um2 of cells and taps and 1,379 um2 of
-# macros in a 125.98 x 189 um core: 52.9% by the own count and 55.6% by
-# the sign-off count, against 51% to 55% for both. This core (2,360 sites
-# by 708 rows, 24,361 um2) puts those areas at 51.6% and 54.4%, the same
-# distance inside each limit; its die of 25,054 um2 stays inside the
-# 25,200 um2 goal.
-CORE_WIDTH                 ?= 127.44
-CORE_HEIGHT                ?= 191.16
+# The core keeps 1.5:1, long north to south, and is sized so that the
+# final cells and taps sit inside 51% to 55% by both counts of
+# scripts/outline.tcl. regions.tcl derives the regions and pin runs from
+# the core, so any size of whole sites and an even number of rows may be
+# set here. Release 1.1 (run 08) had 11,860 um2 of cells and taps in a
+# 127.44 x 191.16 um core. Run 09b placed the area-mapped netlist with
+# the xp cells at 9,427 um2, and run 09a's tree stage added 675 um2 to
+# its placement, so about 10,100 um2 are expected, with the 1,379 um2 of
+# macros. This core (2,193 sites by 658 rows, 21,039 um2) puts them at
+# 51.4% (own count) and 54.6% (sign-off count), and takes 10,027 to
+# 10,192 um2 of cells and taps inside both limits.
+CORE_WIDTH                 ?= 118.422
+CORE_HEIGHT                ?= 177.66
 CORE_MARGIN                 = 1.08
 CORE_EDGES                  = $(shell awk 'BEGIN { printf "%.3f %.3f", $(CORE_MARGIN) + $(CORE_WIDTH), $(CORE_MARGIN) + $(CORE_HEIGHT) }')
 DIE_EDGES                   = $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN) + $(CORE_WIDTH), 2 * $(CORE_MARGIN) + $(CORE_HEIGHT) }')
