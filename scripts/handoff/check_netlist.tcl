@@ -80,8 +80,8 @@ if {$bare > 0.02 * $nets} {
 set stream [open $::env(REFERENCE)]
 set reference [dict create]
 foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
-  lassign [split $line ,] row_corner check slack endpoint
-  if {$row_corner eq $corner} {
+  lassign [split $line ,] row_corner check group slack endpoint
+  if {$row_corner eq $corner && $group eq "all"} {
     dict set reference $check [list $slack $endpoint]
   }
 }
