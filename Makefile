@@ -326,9 +326,12 @@ handoff:
 	      $(HANDOFF_ROUTE) scripts/handoff/write_sdc.tcl; \
 	  done; \
 	done; \
-	for corner in SS FF; do \
-	  step write_model_$$corner env DB=$(FINAL_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
-	    OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) $(HANDOFF_ROUTE) scripts/handoff/write_model.tcl; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    step write_model_$${mode}_$$corner env DB=$(FINAL_DB) MODE=$$mode CORNER=$$corner \
+	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
+	      $(HANDOFF_ROUTE) scripts/handoff/write_model.tcl; \
+	  done; \
 	done; \
 	step pin_order env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl; \
 	step check_lef env DB=$(FINAL_DB) LEF=$(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl; \
@@ -344,21 +347,22 @@ handoff:
 	      $(HANDOFF_STA) scripts/handoff/check_netlist.tcl; \
 	  done; \
 	done; \
-	for corner in SS FF; do \
-	  step check_model_$$corner env MODEL=$(HANDOFF_DIR)/vnle_trainer_$$corner.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
-	    SDC=$(HANDOFF_DIR)/vnle_trainer_func_$$corner.sdc CORNER=$$corner OUT=$(HANDOFF_DIR)/check \
-	    $(HANDOFF_STA) scripts/handoff/check_model.tcl; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    step check_model_$${mode}_$$corner env MODEL=$(HANDOFF_DIR)/vnle_trainer_$${mode}_$$corner.lib \
+	      NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_$${mode}_$$corner.sdc MODE=$$mode \
+	      CORNER=$$corner OUT=$(HANDOFF_DIR)/check $(HANDOFF_STA) scripts/handoff/check_model.tcl; \
+	  done; \
+	  step compare_models_$$mode python3 scripts/handoff/compare_models.py \
+	    $(HANDOFF_DIR)/vnle_trainer_$${mode}_SS.lib $(HANDOFF_DIR)/vnle_trainer_$${mode}_FF.lib; \
 	done; \
-	step compare_models python3 scripts/handoff/compare_models.py \
-	  $(HANDOFF_DIR)/vnle_trainer_SS.lib $(HANDOFF_DIR)/vnle_trainer_FF.lib; \
 	(cd $(HANDOFF_DIR) && sha256sum vnle_trainer.* vnle_trainer_* > SHA256SUMS); \
 	exit $$status
 
 # Each read-back must fail on a damaged view, for each of its faults.
 handoff-bad:
 	mkdir -p $(HANDOFF_DIR)/bad
-	$(PYTHON_EXE) tests/cases/handoff_bad.py $(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_DIR)/vnle_trainer_SS.lib \
-	  $(HANDOFF_DIR)/bad
+	$(PYTHON_EXE) tests/cases/handoff_bad.py $(HANDOFF_DIR) $(HANDOFF_DIR)/bad
 	bad=$(HANDOFF_DIR)/bad; \
 	expect() { local log=$$1; shift; \
 	  if [ "$$(tail -n 1 $$log | cut -c1-4)" != FAIL ]; then echo "handoff-bad: $$log passed"; return 1; fi; \
@@ -369,11 +373,16 @@ handoff-bad:
 	expect $$bad/check_lef.log 'size [0-9.]* x [0-9.]* um, the die is' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
 	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
 	expect $$bad/check_gds.log 'outline' 'pins without a label' 'instances of fakeregfile_32x46'; \
-	MODEL=$$bad/vnle_trainer_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc \
-	  CORNER=SS OUT=$$bad $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$bad/check_model.log 2>&1 || true; \
-	expect $$bad/check_model.log 'rx_burst of the netlist is missing' 'tap_strobe is timed on clk_sol' \
+	for mode in func shift; do \
+	  MODEL=$$bad/vnle_trainer_$${mode}_SS.lib NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
+	    SDC=$(HANDOFF_DIR)/vnle_trainer_$${mode}_SS.sdc MODE=$$mode CORNER=SS OUT=$$bad \
+	    $(HANDOFF_STA) scripts/handoff/check_model.tcl > $$bad/check_model_$$mode.log 2>&1 || true; \
+	done; \
+	expect $$bad/check_model_func.log 'rx_burst of the netlist is missing' 'tap_strobe is timed on clk_sol' \
 	  'rx_data\[7\] has arcs setup,'; \
-	python3 scripts/handoff/compare_models.py $(HANDOFF_DIR)/vnle_trainer_SS.lib $(HANDOFF_DIR)/vnle_trainer_SS.lib \
+	expect $$bad/check_model_shift.log 'test_mode of the netlist is missing' 'scan_in\[5\] has no arc' \
+	  'scan_out\[23\] is timed on clk_sol in the model and on clk_reg'; \
+	python3 scripts/handoff/compare_models.py $(HANDOFF_DIR)/vnle_trainer_func_SS.lib $(HANDOFF_DIR)/vnle_trainer_func_SS.lib \
 	  > $$bad/compare_models.log 2>&1 || true; \
 	expect $$bad/compare_models.log 'not faster at the fast corner'; \
 	CASE=tests/cases/netlist_bad.tcl NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SPEF=$(HANDOFF_DIR)/vnle_trainer_SS.spef \

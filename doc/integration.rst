@@ -36,22 +36,24 @@ were handed over. ``make hold-table`` and ``make handoff-docs
 HANDOFF_RUN_ID='run NN'`` then rewrite the generated tables of this document
 and of the Trainer Specification for that run.
 
-=============================  ================================================  =========================
-File                           Content                                           Written by
-=============================  ================================================  =========================
-``vnle_trainer.gds``           layout, a copy of the flow's final GDS            flow (``6_final.gds``)
-``vnle_trainer.lef``           abstract: outline, pins, drawn obstructions       ``write_abstract_lef``
-``vnle_trainer_SS.lib``        timing model at SS (0.63 V, 100 C), mode func     ``write_timing_model``
-``vnle_trainer_FF.lib``        timing model at FF (0.77 V, 0 C), mode func       ``write_timing_model``
-``vnle_trainer.v``             final netlist, without fill, tap and decap cells  flow (``6_final.v``)
-``vnle_trainer_SS.spef``       parasitics for the SS timing                      sign-off extraction
-``vnle_trainer_FF.spef``       parasitics for the FF timing                      sign-off extraction
-``vnle_trainer_func_SS.sdc``   constraints of mode func at SS                    ``write_sdc``
-``vnle_trainer_func_FF.sdc``   constraints of mode func at FF                    ``write_sdc``
-``vnle_trainer_shift_SS.sdc``  constraints of mode shift at SS                   ``write_sdc``
-``vnle_trainer_shift_FF.sdc``  constraints of mode shift at FF                   ``write_sdc``
-``pins/``                      edge pin order, one table for each edge           ``scripts/pin_order.tcl``
-=============================  ================================================  =========================
+=================================  ================================================  =========================
+File                               Content                                           Written by
+=================================  ================================================  =========================
+``vnle_trainer.gds``               layout, a copy of the flow's final GDS            flow (``6_final.gds``)
+``vnle_trainer.lef``               abstract: outline, pins, drawn obstructions       ``write_abstract_lef``
+``vnle_trainer_func_SS.lib``       timing model of mode func at SS (0.63 V, 100 C)   ``write_timing_model``
+``vnle_trainer_func_FF.lib``       timing model of mode func at FF (0.77 V, 0 C)     ``write_timing_model``
+``vnle_trainer_shift_SS.lib``      timing model of mode shift at SS                  ``write_timing_model``
+``vnle_trainer_shift_FF.lib``      timing model of mode shift at FF                  ``write_timing_model``
+``vnle_trainer.v``                 final netlist, without fill, tap and decap cells  flow (``6_final.v``)
+``vnle_trainer_SS.spef``           parasitics for the SS timing                      sign-off extraction
+``vnle_trainer_FF.spef``           parasitics for the FF timing                      sign-off extraction
+``vnle_trainer_func_SS.sdc``       constraints of mode func at SS                    ``write_sdc``
+``vnle_trainer_func_FF.sdc``       constraints of mode func at FF                    ``write_sdc``
+``vnle_trainer_shift_SS.sdc``      constraints of mode shift at SS                   ``write_sdc``
+``vnle_trainer_shift_FF.sdc``      constraints of mode shift at FF                   ``write_sdc``
+``pins/``                          edge pin order, one table for each edge           ``scripts/pin_order.tcl``
+=================================  ================================================  =========================
 
 The SPEF files are the parasitics that the sign-off run extracted from the
 final database with OpenRCX and the platform's rules. ASAP7 has one rule set,
@@ -60,12 +62,15 @@ Liberty files alone.
 
 Each timing model is written in an OpenROAD session of its own with only its
 corner loaded, because with several corners loaded ``write_timing_model`` gives
-every view the slow clock-to-output. The constraints it reads are those of mode
-func without ``set_driving_cell``, since the tool would otherwise count the
+every view the slow clock-to-output. The constraints it reads are those of its
+mode without ``set_driving_cell``, since the tool would otherwise count the
 driving cell of the clock port into every arc. The chip's own drivers are timed
 at the chip level. The models carry the supply pins VDD and VSS as ``pg_pin``
 groups, which the script adds because ``write_timing_model`` writes them as
-plain inputs. There is no model of mode shift.
+plain inputs. The models of the two modes have the same pins and arcs. In run
+08 they differ in the setup arcs of the three reset ports, which in mode shift
+reach the whole reset tree of their domain through the test bypass, and
+elsewhere by less than 0.01 ps.
 
 The constraints are written by OpenSTA from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, one corner a session, after that corner's sign-off
@@ -104,20 +109,22 @@ Netlist, SPEF, SDC      OpenSTA           links with the cell Liberty, at most 2
                                           loop or open endpoint, at SS and FF in both modes
 Liberty models          OpenSTA           every netlist port with its direction, supply pins VDD and VSS,
                                           setup and hold arcs on every data input and a clock-to-output
-                                          arc on every output, related to the clock that the SDC gives the
-                                          port, insertion delay on the three clocks, and a timed path
-                                          through the model at every such port of a top that holds it
-Both models             Python            the same pins and arcs, and every clock-to-output and insertion
-                                          table faster at FF than at SS
+                                          arc on every output, related to the clock that the SDC of the
+                                          model's mode gives the port, insertion delay on the three
+                                          clocks, and a timed path through the model at every such port
+                                          of a top that holds it
+Models of one mode      Python            the same pins and arcs at SS and FF, and every clock-to-output
+                                          and insertion table faster at FF than at SS
 Pin order               OpenROAD          ``scripts/pin_order.tcl`` (section 2.2)
 ======================  ================  ==================================================================
 
 The ports that the models leave without arcs are ``scan_en`` and ``test_mode``,
-which mode func holds at 0, and bits 31 to 22 of ``reg_wdata`` and
-``reg_rdata``, which are unread and constant 0. ``make handoff-bad`` runs each
-read-back on a damaged view (``tests/cases/handoff_bad.py``,
-``tests/cases/netlist_bad.tcl``) and fails unless each of them reports every
-fault.
+which both modes hold by case analysis, and bits 31 to 22 of ``reg_wdata`` and
+``reg_rdata``, which are unread and constant 0.
+
+``make handoff-bad`` runs each read-back on a damaged view
+(``tests/cases/handoff_bad.py``, ``tests/cases/netlist_bad.tcl``) and fails
+unless each of them reports every fault.
 
 2. Placement in the Port Row
 ============================
@@ -497,7 +504,7 @@ view. The following were not run for the hand-off.
 
 * No chip-level timing. The models were read by OpenSTA in a top that holds
   the block alone, and no flat timing of the block inside a chip was run.
-* No model of mode shift, and none at the typical corner.
+* No model at the typical corner.
 * No SDF and no gate-level simulation with delays on the hand-off netlist.
 * No LVS or DRC of the block inside a chip. The GDS holds empty regfile
   cells.

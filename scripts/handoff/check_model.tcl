@@ -7,11 +7,12 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {MODEL NETLIST SDC CORNER OUT} {
+foreach name {MODEL NETLIST SDC MODE CORNER OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "environment variable $name is not set"
   }
 }
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 foreach name {MODEL NETLIST SDC} {
   if {![file readable $::env($name)]} {
@@ -20,8 +21,8 @@ foreach name {MODEL NETLIST SDC} {
 }
 
 # Ports that the model may leave without arcs. Case analysis holds the two
-# scan controls in func mode, and the ten top bits of the register data
-# are unread on write and 0 on read.
+# scan controls in both modes (0 in func, 1 in shift), and the ten top bits
+# of the register data are unread on write and 0 on read.
 set without_arcs {scan_en test_mode}
 for {set bit 22} {$bit < 32} {incr bit} {
   lappend without_arcs "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
@@ -190,7 +191,7 @@ dict for {name direction} $bits {
   }
   dict incr counted $clock
 }
-puts "Model [file tail $::env(MODEL)]: [dict size $model_bits] port bits, [llength [$cell timing_arc_sets]] arc sets"
+puts "Model [file tail $::env(MODEL)] of mode $mode: [dict size $model_bits] port bits, [llength [$cell timing_arc_sets]] arc sets"
 dict for {clock count} $counted {
   puts [format "  %-8s %5d data ports with arcs" $clock $count]
 }
@@ -201,7 +202,7 @@ dict for {clock count} $counted {
 # A top that holds the block as one instance is linked and timed, and
 # every port with arcs must show a timed path through the model.
 file mkdir $::env(OUT)
-set top $::env(OUT)/model_top_$corner.v
+set top $::env(OUT)/model_top_${mode}_$corner.v
 set stream [open $top w]
 puts $stream "module vnle_trainer_top ([join [dict keys $ports] {, }]);"
 dict for {name port} $ports {

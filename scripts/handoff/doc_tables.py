@@ -199,8 +199,8 @@ def budgets(args):
     bare = []
     tree = {}
     for corner in ("SS", "FF"):
-        bare += rows_of(os.path.join(args.folder, "check", f"mean_arrival_model_{corner}.csv"))
-        model = os.path.join(args.folder, f"vnle_trainer_{corner}.lib")
+        bare += rows_of(os.path.join(args.folder, "check", f"mean_arrival_model_func_{corner}.csv"))
+        model = os.path.join(args.folder, f"vnle_trainer_func_{corner}.lib")
         if not os.path.isfile(model):
             fail(f"missing {model}")
         with open(model) as stream:

@@ -1,5 +1,5 @@
 # ======================================================================
-# write_model.tcl  Liberty timing model of one corner, mode func
+# write_model.tcl  Liberty timing model of one mode and corner
 # ======================================================================
 
 proc fail {reason} {
@@ -7,16 +7,20 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {DB CORNER SPEF OUT FLOW_HOME LIBERTY_COPIES} {
+foreach name {DB MODE CORNER SPEF OUT FLOW_HOME LIBERTY_COPIES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "environment variable $name is not set"
   }
 }
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 set root   [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $root/scripts/handoff/libraries.tcl
 if {$corner ni {SS FF}} {
   fail "CORNER is '$corner', want SS or FF"
+}
+if {$mode ni {func shift}} {
+  fail "MODE is '$mode', want func or shift"
 }
 
 # ----------------------------------------------------------------------
@@ -41,18 +45,18 @@ if {[catch {read_spef $::env(SPEF)} message]} {
 # Constraints without port drivers
 # ----------------------------------------------------------------------
 # write_timing_model counts a clock port's driving cell into every arc,
-# about 25 ps on ASAP7, so the model is written from a copy of the func
+# about 25 ps on ASAP7, so the model is written from a copy of the mode's
 # constraints without set_driving_cell. The chip's own drivers are timed
 # at the top.
-set stream [open $root/constraints/func.sdc]
+set stream [open $root/constraints/$mode.sdc]
 set lines  [split [read $stream] \n]
 close $stream
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] != [llength $lines] - 1} {
-  fail "constraints/func.sdc has [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines, want 1"
+  fail "constraints/$mode.sdc has [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines, want 1"
 }
 file mkdir $::env(OUT)/check
-set sdc $::env(OUT)/check/func_model.sdc
+set sdc $::env(OUT)/check/${mode}_model.sdc
 set stream [open $sdc w]
 puts $stream [join $kept \n]
 close $stream
@@ -69,8 +73,8 @@ read_spef $::env(SPEF)
 # ----------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------
-set model $::env(OUT)/vnle_trainer_$corner.lib
-if {[catch {write_timing_model -library_name vnle_trainer_$corner -cell_name vnle_trainer $model} message]} {
+set model $::env(OUT)/vnle_trainer_${mode}_$corner.lib
+if {[catch {write_timing_model -library_name vnle_trainer_${mode}_$corner -cell_name vnle_trainer $model} message]} {
   fail "cannot write $model: $message"
 }
 # write_timing_model writes the supply ports as plain inputs. They become
@@ -96,12 +100,12 @@ close $stream
 
 # Mean register arrival from the clock port without a driver, as the
 # model counts it
-set stream [open $::env(OUT)/check/mean_arrival_model_$corner.csv w]
+set stream [open $::env(OUT)/check/mean_arrival_model_${mode}_$corner.csv w]
 puts $stream "clock,corner,mean_ps"
 foreach clock {clk_sol clk_rx clk_reg} {
   puts $stream [format "%s,%s,%.2f" $clock $corner [mean_clock_arrival $clock]]
 }
 close $stream
 
-puts "Timing model of corner $corner, mode func, written to $model"
+puts "Timing model of corner $corner, mode $mode, written to $model"
 puts "PASS write_model"

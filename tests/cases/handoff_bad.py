@@ -49,15 +49,31 @@ def damage_gds(target):
     layout.write(target)
 
 
+def damage_shift_model(source, target):
+    with open(source) as stream:
+        text = stream.read()
+    text, removed = re.subn(r'\n    pin\("test_mode"\) \{.*?\n    \}', "", text, count=1, flags=re.S)
+    text, cleared = re.subn(r'\n    pin\("scan_in\[5\]"\) \{.*?\n    \}', "", text, count=1, flags=re.S)
+    chain = re.search(r'pin\("scan_out\[23\]"\) \{.*?\n    \}', text, re.S).group(0)
+    moved = chain.replace('related_pin : "clk_reg"', 'related_pin : "clk_sol"')
+    text = text.replace(chain, moved)
+    assert removed == 1 and cleared == 1 and moved != chain
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: handoff_bad.py LEF MODEL FOLDER")
-    lef, model, folder = sys.argv[1:]
-    damage_lef(lef, f"{folder}/vnle_trainer.lef")
-    damage_model(model, f"{folder}/vnle_trainer_SS.lib")
+    if len(sys.argv) != 3:
+        raise SystemExit("usage: handoff_bad.py HANDOFF FOLDER")
+    handoff, folder = sys.argv[1:]
+    damage_lef(f"{handoff}/vnle_trainer.lef", f"{folder}/vnle_trainer.lef")
+    damage_model(f"{handoff}/vnle_trainer_func_SS.lib", f"{folder}/vnle_trainer_func_SS.lib")
+    damage_shift_model(f"{handoff}/vnle_trainer_shift_SS.lib", f"{folder}/vnle_trainer_shift_SS.lib")
     damage_gds(f"{folder}/vnle_trainer.gds")
     print(f"Damaged views in {folder}: LEF (size, scan_out[7] removed, reg_ack moved), "
-          "model (rx_burst removed, tap_strobe on clk_sol, no hold arc at rx_data[7]), GDS (100 x 150 um, one label)")
+          "func model (rx_burst removed, tap_strobe on clk_sol, no hold arc at rx_data[7]), "
+          "shift model (test_mode removed, no arcs at scan_in[5], scan_out[23] on clk_sol), "
+          "GDS (100 x 150 um, one label)")
 
 
 if __name__ == "__main__":
