@@ -333,6 +333,10 @@ handoff:
 	      $(HANDOFF_ROUTE) scripts/handoff/write_model.tcl; \
 	  done; \
 	done; \
+	for corner in SS FF; do \
+	  step write_sdf_$$corner env DB=$(FINAL_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
+	    OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) $(HANDOFF_ROUTE) scripts/handoff/write_sdf.tcl; \
+	done; \
 	step pin_order env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl; \
 	step check_lef env DB=$(FINAL_DB) LEF=$(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl; \
 	step check_gds $(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef; \
@@ -345,6 +349,10 @@ handoff:
 	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef SDC=$(HANDOFF_DIR)/vnle_trainer_$${mode}_$$corner.sdc CORNER=$$corner \
 	      MODE=$$mode REFERENCE=$(HANDOFF_DIR)/check/reference_$$mode.csv $(HANDOFF_LIBS) \
 	      $(HANDOFF_STA) scripts/handoff/check_netlist.tcl; \
+	    step check_sdf_$${mode}_$$corner env NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
+	      SDF=$(HANDOFF_DIR)/vnle_trainer_$$corner.sdf SDC=$(HANDOFF_DIR)/vnle_trainer_$${mode}_$$corner.sdc CORNER=$$corner \
+	      MODE=$$mode REFERENCE=$(HANDOFF_DIR)/check/reference_$$mode.csv $(HANDOFF_LIBS) \
+	      $(HANDOFF_STA) scripts/handoff/check_sdf.tcl; \
 	  done; \
 	done; \
 	for mode in func shift; do \
@@ -388,7 +396,12 @@ handoff-bad:
 	CASE=tests/cases/netlist_bad.tcl NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SPEF=$(HANDOFF_DIR)/vnle_trainer_SS.spef \
 	  SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv \
 	  $(HANDOFF_LIBS) $(HANDOFF_STA) scripts/handoff/check_netlist.tcl > $$bad/check_netlist.log 2>&1 || true; \
-	expect $$bad/check_netlist.log 'setup slack' 'unconstrained endpoints'
+	expect $$bad/check_netlist.log 'setup slack' 'unconstrained endpoints'; \
+	NETLIST=$(HANDOFF_DIR)/vnle_trainer.v SDF=$$bad/vnle_trainer_SS.sdf SDC=$(HANDOFF_DIR)/vnle_trainer_func_SS.sdc \
+	  CORNER=SS MODE=func REFERENCE=$(HANDOFF_DIR)/check/reference_func.csv $(HANDOFF_LIBS) \
+	  $(HANDOFF_STA) scripts/handoff/check_sdf.tcl > $$bad/check_sdf.log 2>&1 || true; \
+	expect $$bad/check_sdf.log 'entries of vnle_trainer_SS.sdf match no arc' 'cell and net arcs: [0-9]* of' \
+	  'timing checks: [0-9]* of' "setup slack of group 'clk_sol'"
 
 # ----------------------------------------------------------------------
 # Edge pin order

@@ -48,6 +48,8 @@ File                               Content                                      
 ``vnle_trainer.v``                 final netlist, without fill, tap and decap cells  flow (``6_final.v``)
 ``vnle_trainer_SS.spef``           parasitics for the SS timing                      sign-off extraction
 ``vnle_trainer_FF.spef``           parasitics for the FF timing                      sign-off extraction
+``vnle_trainer_SS.sdf``            delays of the final netlist at SS, both modes     ``write_sdf``
+``vnle_trainer_FF.sdf``            delays of the final netlist at FF, both modes     ``write_sdf``
 ``vnle_trainer_func_SS.sdc``       constraints of mode func at SS                    ``write_sdc``
 ``vnle_trainer_func_FF.sdc``       constraints of mode func at FF                    ``write_sdc``
 ``vnle_trainer_shift_SS.sdc``      constraints of mode shift at SS                   ``write_sdc``
@@ -71,6 +73,18 @@ plain inputs. The models of the two modes have the same pins and arcs. In run
 08 they differ in the setup arcs of the three reset ports, which in mode shift
 reach the whole reset tree of their domain through the test bypass, and
 elsewhere by less than 0.01 ps.
+
+Each SDF is written by OpenSTA from the final database with the sign-off
+parasitics of its corner, in a session of its own for the same reason. The
+port drivers and loads of the constraints set the slews at the block's edge.
+They are the same in both modes, and the case analysis of the scan controls
+changes no delay (in run 08 the SS file was the same with and without it), so
+one SDF serves both modes. OpenSTA's SDF reader matches no condition whose
+last name follows a space, as in ``(A1 & A2)``, and then gives that arc the
+unconditional delay, so the script writes the conditions of the delay entries
+without spaces. A chip team that times the block from the netlist and the SDF
+must expect slack up to 2 ps away from sign-off (section 1.2). Sign-off figures
+come from the SPEF.
 
 The constraints are written by OpenSTA from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, one corner a session, after that corner's sign-off
@@ -107,6 +121,10 @@ Netlist, SPEF, SDC      OpenSTA           links with the cell Liberty, at most 2
                                           without parasitics, worst setup and hold slack within 0.5 ps of
                                           the sign-off run's on the same database, no unclocked register,
                                           loop or open endpoint, at SS and FF in both modes
+Netlist, SDF, SDC       OpenSTA           no parasitics read, every SDF entry matched to an arc, every
+                                          cell, net and port arc and every timing check annotated, worst
+                                          setup and hold slack of each path group within 2 ps of the
+                                          sign-off run's, at SS and FF in both modes
 Liberty models          OpenSTA           every netlist port with its direction, supply pins VDD and VSS,
                                           setup and hold arcs on every data input and a clock-to-output
                                           arc on every output, related to the clock that the SDC of the
@@ -121,6 +139,18 @@ Pin order               OpenROAD          ``scripts/pin_order.tcl`` (section 2.2
 The ports that the models leave without arcs are ``scan_en`` and ``test_mode``,
 which both modes hold by case analysis, and bits 31 to 22 of ``reg_wdata`` and
 ``reg_rdata``, which are unread and constant 0.
+
+The SDF cannot repeat sign-off exactly. It gives each arc one delay for each
+output edge, whereas the timer also tells apart the input edges of a non-unate
+arc (XOR, XNOR), and each setup and hold time holds for one pair of slews,
+whereas sign-off takes the data and clock slews of opposite sides. In run 08
+this moved the worst slack of a path group by up to 1.7 ps (setup of clk_sol
+at FF, through an XNOR2x2), so the tolerance is 2 ps. Two kinds of arcs have no
+SDF entry and keep their library values: the non-sequential checks between the
+set and reset pins of the six reset synchronizer flip-flops, and the second,
+conditional pulse-width check on the clock pin of each flip-flop and clock
+gate. The read-back lists them apart and fails on any other arc without a
+delay.
 
 ``make handoff-bad`` runs each read-back on a damaged view
 (``tests/cases/handoff_bad.py``, ``tests/cases/netlist_bad.tcl``) and fails
@@ -504,8 +534,8 @@ view. The following were not run for the hand-off.
 
 * No chip-level timing. The models were read by OpenSTA in a top that holds
   the block alone, and no flat timing of the block inside a chip was run.
-* No model at the typical corner.
-* No SDF and no gate-level simulation with delays on the hand-off netlist.
+* No model and no SDF at the typical corner.
+* No gate-level simulation with the hand-off SDF.
 * No LVS or DRC of the block inside a chip. The GDS holds empty regfile
   cells.
 * No extraction at separate RC corners, since ASAP7 has one rule set.

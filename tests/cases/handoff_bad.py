@@ -62,6 +62,23 @@ def damage_shift_model(source, target):
         stream.write(text)
 
 
+# One flip-flop without delays, one entry for an instance that does not
+# exist, and every cell delay 10% longer
+def damage_sdf(source, target):
+    with open(source) as stream:
+        text = stream.read()
+    text, removed = re.subn(r"\n \(CELL\n  \(CELLTYPE \"[^\"]+\"\)\n  \(INSTANCE u_regs\\\.loading\\\[7\\\]\S*\)\n.*?\n \)",
+                            "", text, count=1, flags=re.S)
+    text, renamed = re.subn(r"\(INSTANCE u_regs\\\.loading\\\[6\\\](\S*)\)", r"(INSTANCE u_regs\\.spare\1)", text, count=1)
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        if "(IOPATH " in line:
+            lines[index] = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group(0)) * 1.1:.3f}", line)
+    assert removed == 1 and renamed == 1
+    with open(target, "w") as stream:
+        stream.write("\n".join(lines))
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: handoff_bad.py HANDOFF FOLDER")
@@ -69,10 +86,12 @@ def main():
     damage_lef(f"{handoff}/vnle_trainer.lef", f"{folder}/vnle_trainer.lef")
     damage_model(f"{handoff}/vnle_trainer_func_SS.lib", f"{folder}/vnle_trainer_func_SS.lib")
     damage_shift_model(f"{handoff}/vnle_trainer_shift_SS.lib", f"{folder}/vnle_trainer_shift_SS.lib")
+    damage_sdf(f"{handoff}/vnle_trainer_SS.sdf", f"{folder}/vnle_trainer_SS.sdf")
     damage_gds(f"{folder}/vnle_trainer.gds")
     print(f"Damaged views in {folder}: LEF (size, scan_out[7] removed, reg_ack moved), "
           "func model (rx_burst removed, tap_strobe on clk_sol, no hold arc at rx_data[7]), "
           "shift model (test_mode removed, no arcs at scan_in[5], scan_out[23] on clk_sol), "
+          "SDF (u_regs.loading[7] removed, u_regs.loading[6] renamed, cell delays 10% longer), "
           "GDS (100 x 150 um, one label)")
 
 

@@ -132,7 +132,7 @@ The make targets are these.
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
 | `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, then `measure`, `scan-flush` and `xprop`; fails where any of them fails |
-| `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
+| `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF and SDF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
 | `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad` | the damaged cases of those scripts, each of which must fail |
