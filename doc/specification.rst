@@ -55,8 +55,10 @@ the clock edge.
 Three rules keep a reset of one domain from corrupting its neighbours.
 Synchronizer flip-flops carry no reset, so a far-side level is never seen
 stale after release. Held data registers of a crossing carry no reset and
-load only while both handshake levels are low. Every clock gate is enabled
-while its domain is in reset, so gated logic sees the reset.
+load only while both handshake levels are low. Every register clock gate is
+enabled while its domain is in reset, so gated logic sees the reset. The
+macro clock gates follow only their port enables, because the macros hold
+no reset state.
 
 The minimum reset length is given in the Interface Specification, section 5.2.
 
@@ -65,8 +67,8 @@ The minimum reset length is given in the Interface Specification, section 5.2.
 
 Mode ``func`` runs the clocks of section 1.1 with ``scan_en`` and
 ``test_mode`` at 0. Mode ``shift`` runs all three clocks at 100 MHz with both
-at 1. In shift mode ``scan_en`` opens every clock gate and ``test_mode``
-bypasses the reset synchronizers.
+at 1. In shift mode ``scan_en`` opens every clock gate, the macro clock gates
+too, and ``test_mode`` bypasses the reset synchronizers.
 
 2. Data Flow
 ============
@@ -94,8 +96,8 @@ Unit                        Clock     Function
 ``vnle_rsqrt``              clk_sol   reciprocal square root of the pivot
 ``vnle_tap_port``           both      tap holding register, handshake, tap output
 ``vnle_regs``               clk_reg   register port, configuration, status
-``vnle_history_ram`` (2)    both      fakeregfile_128x64 wrapper
-``vnle_bank_ram`` (8)       clk_sol   fakeregfile_32x46 wrapper
+``vnle_history_ram`` (2)    both      fakeregfile_128x64 wrapper, a clock gate a port
+``vnle_bank_ram`` (8)       clk_sol   fakeregfile_32x46 wrapper, a clock gate a port
 ``vnle_clock_gate``         any       ICGx1_ASAP7_75t_R wrapper
 ``vnle_sync``               any       two-stage synchronizer without reset
 ``vnle_reset_sync``         any       reset synchronizer and reset stages
@@ -1514,11 +1516,14 @@ estimate put its clk_sol insertion 16 ps above the extracted 277 ps.
 
 The tree is built in five steps, all by query on the placed database.
 
-1. Before CTS, the clock pins of the ten regfile macros are disconnected, so
-   that the tree builder does not put them on a macro tree of their own. The
-   tree is sized with the M5 wire resistance (19 ohm/um) instead of the
+1. Before CTS, the clock inputs of the twenty macro clock gates are
+   disconnected, so that the tree builder does not put the macro pins on a
+   macro tree of their own (a pin without a gate is disconnected itself).
+   The tree is sized with the M5 wire resistance (19 ohm/um) instead of the
    platform's average of 51 ohm/um, from SLVT BUFx12 and BUFx16f buffers in
-   clusters of up to 30 registers and 50 um.
+   clusters of up to 30 registers and 35 um. Clusters of 50 um left the
+   worst clock pin slew of run 08 at 57.8 ps against 60 ps, on leaves of ten
+   lane select registers spread across the whole span.
 2. Every register and clock gate must hang on a leaf, a net driven by a
    buffer that feeds no further buffer. The tree builder leaves an occasional
    register on an upper net (in run 05 a tap port register sat 70 um from its
@@ -1530,19 +1535,25 @@ The tree is built in five steps, all by query on the placed database.
    solver branches are balanced this way against the free branches.
 4. Each macro clock pin, and the product registers of each leaf, get a branch
    of their own. A launch buffer sits at the driver of an upper tree net (or
-   of the clock port), so that no leaf carries it. A macro pin ends on an
-   offset buffer and a BUFx6f pin buffer, and the product registers on a
-   BUFx8 group buffer, so that no small buffer drives a clock pin. The upper
+   of the clock port), so that no leaf carries it, and never on a clock
+   gate's output, which drives its whole gated tree. A macro branch runs
+   from the launch buffer through the pin's clock gate, resized to ICGx2
+   LVT and moved to the pin, to an offset buffer and a BUFx6f pin buffer.
+   The product registers end on a BUFx8 group buffer, so that no small
+   buffer or gate drives a clock pin. The upper
    net is chosen from its arrival and its distance to the sinks, and after a
    first build each branch moves its launch buffer, with its location, to the
    net that puts it just before the plan by its own measured delay. Buffers
    are then added while a branch is short by more than 8 ps. Launch and
-   offset buffers are LVT, so that the trim on the routed block (section
-   9.6) can move a branch either way.
+   offset buffers and the gates are LVT, so that the trim on the routed
+   block (section 9.6) can move a branch either way.
 5. One buffer of each branch (the offset buffer ahead of a macro's pin
-   buffer, or the launch buffer of a product group) is resized among the SLVT, LVT and RVT
-   buffers of strength 2 to 8 to bring the mean of the slow and fast offsets
-   closest to the plan. A branch still short by more than 8 ps gets one more
+   buffer, or the launch buffer of a product group) is resized to bring
+   the mean of the slow and fast offsets closest to the plan, among the
+   SLVT, LVT and RVT buffers of strength 2 to 8 for a macro branch and
+   among the LVT buffers of strength 2 to 12 for a product group. Run 08
+   left many group launch buffers SLVT, so that the routed trim could only
+   slow those groups (design review DR-17). A branch still short by more than 8 ps gets one more
    buffer and is trimmed again. The step stops the flow if any register or
    gate clock pin is left off a leaf.
 
@@ -1651,9 +1662,9 @@ corner in run 07.
 
 The ECO stage therefore trims the offsets on the extracted parasitics of the
 routed block (``flow/offset_trim.tcl``), before it times and repairs
-setup and hold. The launch and offset buffers of each macro branch, and the
-launch buffer of each product group, may take another threshold flavour
-(SLVT, LVT or RVT) of the same cell. The flavours of an ASAP7 buffer share
+setup and hold. The launch and offset buffers and the clock gate of each
+macro branch, and the launch buffer of each product group, may take another
+threshold flavour (SLVT, LVT or RVT) of the same cell. The flavours of an ASAP7 buffer share
 outline and pins, so no wire changes and nothing is routed again. The
 buffer that drives the clock pins keeps its cell, so the pin slew stays as
 built. Every combination of flavours, up to 81 a branch, is timed with both

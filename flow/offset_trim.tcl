@@ -329,3 +329,20 @@ foreach branch $branches {
 }
 puts [format "offset_trim: %d buffers changed flavour, worst error %.1f ps against %.0f ps of tolerance" \
         $::offset_trim_changed $::offset_trim_worst $offset_tolerance]
+
+# The branches are timed together, so a choice that moved the references
+# could leave the whole set worse than it was. It is then undone.
+set worst_before 0.0
+foreach branch $branches {
+  set worst_before [expr {max($worst_before, [trim_error $branch [dict get $branch before]])}]
+}
+if {$::offset_trim_worst > $worst_before + 0.5} {
+  foreach branch $branches {
+    trim_apply $branch [lindex [dict get $branch combos] 0]
+  }
+  sta::find_timing -full_update
+  puts [format "offset_trim: WARNING the trim left %.1f ps against %.1f ps before, every flavour restored" \
+          $::offset_trim_worst $worst_before]
+  set ::offset_trim_changed 0
+  set ::offset_trim_worst $worst_before
+}

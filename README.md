@@ -23,6 +23,12 @@ passes on the same build, so `make signoff` exits without error. Release 1.0 (ru
 21b35d9) passed sign-off too, but missed three scheduled offsets at SS and the outline script's
 utilization bound (runs/run07_closing.rst).
 
+Main is newer than release 1.1 and is not yet signed off. It holds the release 1.2 work: a clock
+gate on each macro clock pin inside its offset branch, the area mapping with the kit's small xp
+cells, an outline derived for the smaller cell area, the shift-mode Liberty models and SDF in
+`make handoff`, and the power split, gate check and area table scripts. Release 1.1 stays
+buildable from commit 57d4246 (`git checkout 57d4246`, then `make signoff`).
+
 ## Targets and results
 
 Every figure below is from run 08: `signoff run` on its extracted layout, or the project's own
