@@ -386,6 +386,29 @@ if {$found > 0 && [dict exists $reference clk_sol]} {
 }
 puts "Tolerance is $tolerance ps on each offset."
 
+# Delay of each macro clock gate, clock input to gated output
+set gate_delays {}
+puts ""
+puts [format "%-44s %-8s %9s" "macro clock gate" clock "delay ps"]
+foreach pin [get_pins -quiet -hierarchical *_gate.u_icg/GCLK] {
+  set gate [get_full_name [$pin instance]]
+  if {![regexp {_(r|w)clk_gate\.u_icg$} $gate]} continue
+  set input  [clock_arrival [get_pins $gate/CLK]]
+  set output [clock_arrival $pin]
+  foreach clock [dict keys $output] {
+    if {![dict exists $input $clock]} continue
+    set delay [expr {[midpoint [dict get $output $clock]] - [midpoint [dict get $input $clock]]}]
+    lappend gate_delays $delay
+    puts [format "%-44s %-8s %9.1f" $gate $clock $delay]
+  }
+}
+if {[llength $gate_delays]} {
+  puts [format "macro clock gates: %d, delay %.1f to %.1f ps, mean %.1f ps" [llength $gate_delays] \
+    [tcl::mathfunc::min {*}$gate_delays] [tcl::mathfunc::max {*}$gate_delays] [mean $gate_delays]]
+} else {
+  puts "macro clock gates: none found"
+}
+
 # ----------------------------------------------------------------------
 # Offset table
 # ----------------------------------------------------------------------
