@@ -1782,6 +1782,22 @@ count above, which leaves out the current that spreads over the core grid
 beside the bank. ``scripts/ir_map.py`` draws the drop of both rails from the
 voltage files of either tool.
 
+The release 1.2 floorplan was judged in the same way before routing, on its
+global placement (121.662 x 182.52 um core, netlist with the macro clock
+gates). Each instance drew its power from run 08's sign-off workload, by name
+or as the mean of its cell where the name is new (``scripts/power_table.tcl``).
+Run 08's global placement was estimated alike. Neither placement has the clock
+tree or the hold buffers yet, so both draw about 80 mW against the 88.6 mW of
+run 08's sign-off, where the drop was 8.3 mV (1.19%) on VDD. The results are
+listed below.
+
+=========  ==========================  ===================================
+Rail       Run 08, global placement    Release 1.2 floorplan
+=========  ==========================  ===================================
+VDD        4.68 mV (0.67%)             4.67 mV (0.67%), west bank column
+VSS        5.55 mV (0.79%)             5.31 mV (0.76%), east bank column
+=========  ==========================  ===================================
+
 12. Test
 ========
 

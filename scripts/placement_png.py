@@ -2,6 +2,7 @@
 # placement_png.py  Picture of the placement coloured by unit
 # ======================================================================
 # klayout -zz -r scripts/placement_png.py -rd boxes=IN.txt -rd png=OUT.png
+# Lines "region NAME X0 Y0 X1 Y1" of IN.txt are drawn as outlines.
 
 import klayout.db as db
 import klayout.lay as lay
@@ -34,6 +35,10 @@ with open(boxes) as source:
         if fields[0] == "die":
             outline = layout.layer(100, 0)
             top.shapes(outline).insert(db.DBox(0, 0, float(fields[1]), float(fields[2])))
+            continue
+        if fields[0] == "region":
+            x0, y0, x1, y1 = (float(value) for value in fields[2:6])
+            top.shapes(layout.layer(100, 0)).insert(db.DBox(x0, y0, x1, y1))
             continue
         unit = aliases.get(fields[0], fields[0])
         unit = unit if unit in layers else "other"
