@@ -597,7 +597,7 @@ AREA_TOP_top_parts     = vnle_trainer
 AREA_KEEP_top_parts    = $(AREA_UNITS)
 AREA_TOP_top           = vnle_trainer
 
-.PHONY: area-table area-table-bad
+.PHONY: area-table area-table-bad unit-cells unit-cells-bad
 
 $(AREA_DIR)/synth/%/done: $(SYNTH_INPUTS) flow/unit.mk flow/unit_keep.tcl
 	mkdir -p $(AREA_DIR)/synth/$*
@@ -637,3 +637,22 @@ area-table-bad:
 	  grep -q "FAIL.*$$fault" $(AREA_DIR)/bad/area_table.log || { echo "area-table-bad: missed '$$fault'"; exit 1; }; \
 	  echo "area-table-bad: failed on '$$fault' as it must"; \
 	done
+
+# Cells of the flow's netlist by planned unit, written into the Size
+# section. The damaged case pairs the netlist with another run's count.
+unit-cells:
+	test -n "$(AREA_RUN_ID)" || { echo "unit-cells: name the run, e.g. AREA_RUN_ID='run 10'"; exit 1; }
+	mkdir -p $(AREA_DIR)
+	python3 scripts/unit_cells.py --netlist $(RESULTS)/1_2_yosys.v \
+	  --stat $(FLOW_DIR)/reports/asap7/vnle_trainer/base/synth_stat.txt --run "$(AREA_RUN_ID)" \
+	  --out $(AREA_DIR)/unit_cells.rst
+	python3 scripts/handoff/doc_tables.py splice --fragment unit_cells=$(AREA_DIR)/unit_cells.rst doc/specification.rst
+
+unit-cells-bad:
+	mkdir -p $(AREA_DIR)/bad
+	if python3 scripts/unit_cells.py --netlist $(RESULTS)/1_2_yosys.v --stat tests/cases/area_bad/synth_stat_bad.txt \
+	     --run "damaged case" --out $(AREA_DIR)/bad/unit_cells.rst > $(AREA_DIR)/bad/unit_cells.log 2>&1; then \
+	  echo "unit-cells-bad: the damaged case passed"; exit 1; \
+	fi
+	grep -q "FAIL.*counts 82215" $(AREA_DIR)/bad/unit_cells.log || { echo "unit-cells-bad: missed the cell count"; exit 1; }
+	echo "unit-cells-bad: failed on the cell count as it must"
