@@ -1747,14 +1747,17 @@ is 127.44 um by 191.16 um (2,360 sites by 708 rows, 24,361 um2), which puts
 those areas at 51.6% and 54.4%, each 0.6 points inside the limits of 51% and
 55%, in a die of 25,054 um2 against the goal of at most 25,200 um2.
 
-Release 1.2 shrinks the core with the cells. For about 10,700 um2 of cells and
-taps it is about 121.7 um by 182.5 um, in a die of about 123.8 um by 184.7 um
-(at most 23,000 um2). The size is chosen from the synthesized area and set by
-``CORE_WIDTH`` and ``CORE_HEIGHT`` with a core margin of 1.08 um. The height
-is rounded to an even number of 0.27 um rows, so that the south and north rows
-end on the same followpin net, and the width to the whole number of 0.054 um
-sites nearest to two thirds of the height. For 182.52 um (676 rows) this gives
-121.662 um (2,253 sites).
+Release 1.2 shrinks the core with the cells. The size is chosen from the
+placed area of the netlist and set by ``CORE_WIDTH`` and ``CORE_HEIGHT`` with
+a core margin of 1.08 um. The height is rounded to an even number of 0.27 um
+rows, so that the south and north rows end on the same followpin net, and the
+width to the whole number of 0.054 um sites nearest to two thirds of the
+height. Run 09b placed the release 1.2 netlist at 9,427 um2 and run 09a's
+tree stage had added 675 um2, so about 10,100 um2 of cells and taps were
+expected beside the 1,379 um2 of macros. Both utilization counts lie inside
+51% to 55% for 10,027 to 10,192 um2 of cells and taps in a core of 118.422 um
+by 177.66 um (2,193 sites by 658 rows, 21,039 um2), whose die of 120.582 um by
+179.82 um covers 21,683 um2 against the goal of at most 23,000 um2.
 
 10.1 Regions
 ------------
@@ -1803,25 +1806,26 @@ on the row grid of the core.
 In run 08 the rows 1 to 4 um from the macros' pin edges were 14% to 73% full
 (40% on average), and the macros' inputs had 5 hold buffers in all, so the
 band keeps the capacity of run 08's bank channel (2.64 um) with room to spare.
-The regions of the 121.662 x 182.52 um core are listed below, in um from the
-core's south-west corner.
+The regions of the 118.422 x 177.66 um core of release 1.2 are listed below,
+in um from the core's south-west corner, as ``flow/regions.tcl`` derived them
+in run 10.
 
 ===============  ==================  ==================  ========================================
 Region           x (um)              y (um)              Contents
 ===============  ==================  ==================  ========================================
-West strip       0 to 9.396          full                capture, pass-through stages 1 to 3
-History          9.396 to 20.876     50.490 to 132.030   two macros with halos, pins east
-Regressor        20.876 to 32.400    55.302 to 127.218   term builder, broadcast source
-Lanes            9.396 to 56.862     the rest            lanes around history and regressor
-Banks west       56.862 to 66.764    45.630 to 136.890   four banks with halos, pins east
-Solver           66.764 to 104.686   full                MACs between the banks, rsqrt, sequencer
-Solver           56.862 to 114.588   outside             above and below the bank columns
-Banks east       104.686 to 114.588  45.630 to 136.890   four banks with halos, pins west
-East strip       114.588 to 121.662  full                stages 4 and 5, tap port
-Register port    34.398 to 56.862    170.640 to 182.520  at the north pins
+West strip       0 to 9.126          full                capture, pass-through stages 1 to 3
+History          9.126 to 20.606     48.870 to 128.790   two macros with halos, pins east
+Regressor        20.606 to 31.590    53.196 to 124.464   term builder, broadcast source
+Lanes            9.126 to 55.296     the rest            lanes around history and regressor
+Banks west       55.296 to 65.198    44.550 to 133.380   four banks with halos, pins east
+Solver           65.198 to 101.662   full                MACs between the banks, rsqrt, sequencer
+Solver           55.296 to 111.564   outside             above and below the bank columns
+Banks east       101.662 to 111.564  44.550 to 133.380   four banks with halos, pins west
+East strip       111.564 to 118.422  full                stages 4 and 5, tap port
+Register port    32.832 to 55.296    166.320 to 177.660  at the north pins
 ===============  ==================  ==================  ========================================
 
-The banks stand 4.8 um apart and the history macros 4.75 um. The pass-through
+The banks and the history macros stand 4.3 um apart. The pass-through
 crosses the block on M6. The term broadcast runs north and south on M5 and M7.
 Macros keep halos for taps and their hold buffers, and the channels between
 them carry soft blockages.
@@ -1843,9 +1847,9 @@ South  clk_sol, rst_sol_n, scan_en, test_mode,    0.48    centred on the solver
 =====  =========================================  ======  ====================================
 
 The east edge is filled from its north end so that the sample bus lies as near
-to the middle of the history stack as the tap port run allows. On the
-121.662 x 182.52 um core the sample bus spans 31.0 to 122.9 um and the tap
-coefficients 124.9 to 176.5 um.
+to the middle of the history stack as the tap port run allows. In run 10 the
+sample bus spans 27.2 to 119.1 um and the tap coefficients 121.2 to 172.8 um
+from the die's south edge.
 
 11. Power Grid
 ==============
@@ -1994,9 +1998,10 @@ count above, which leaves out the current that spreads over the core grid
 beside the bank. ``scripts/ir_map.py`` draws the drop of both rails from the
 voltage files of either tool.
 
-The release 1.2 floorplan was judged in the same way before routing, on its
-global placement (121.662 x 182.52 um core, netlist with the macro clock
-gates). Each instance drew its power from run 08's sign-off workload, by name
+The release 1.2 floorplan was judged in the same way before routing, on a
+global placement of the first planned core (121.662 x 182.52 um) with the
+speed-mapped netlist and the macro clock gates. The core of run 10 is 2.7%
+smaller in each direction, and its drop is taken from the sign-off run. Each instance drew its power from run 08's sign-off workload, by name
 or as the mean of its cell where the name is new (``scripts/power_table.tcl``).
 Run 08's global placement was estimated alike. Neither placement has the clock
 tree or the hold buffers yet, so both draw about 80 mW against the 88.6 mW of
