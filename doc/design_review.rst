@@ -10,8 +10,10 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
-R2-1 to R2-4 from a second one, and R3-1 to R3-8 from the layout runs. A finding
-whose cover is not yet in place says so.
+R2-1 to R2-4 from a second one, R3-1 to R3-8 from the layout runs, DR-15 to
+DR-18 from the review of the release 1.2 plan (power and area recovery), and
+R4-1 to R4-5 from the work on release 1.2. A finding whose cover is not yet in
+place says so.
 
 1. Findings
 ===========
@@ -130,5 +132,60 @@ R3-8   serious   The tree stage trims the offsets on       The ECO stage trims e
                  07), more than the tolerance leaves       branches are built from LVT so that the   trim. Before its trim, run 08's bank 7
                  beside the corner spread: K1 and bank 7   trim goes both ways (specification,       read clock read -67.8 ps at SS.
                  K3 missed at SS.                          section 9.6).
+DR-15  serious   A gate on a macro clock pin inside the    Each gate is part of its pin's branch     scripts/clock_gates.tcl in make measure:
+                 wrapper would drive nothing once the      (launch, gate, offset buffer, pin         exactly one gate, enabled by the port's
+                 tree stage takes every macro pin off its  buffer, pin). The tree stage takes the    enable and opened by scan_en, on each of the
+                 driver and hangs it on an offset branch   gate's clock input off the tree instead   20 pins (run 10); it fails on run 08 and on
+                 of the ungated root. Bench, gatesim and   of the pin, and the routed trim walks     the damaged case clock_gates_bad. Sign-off
+                 equivalence pass, since the enables       through the gate.                         power split of run 10 (specification,
+                 still qualify each access; only sign-off                                            section 14).
+                 power shows it.
+DR-16  serious   A gate that drives the 25 fF macro pin    The pin buffer stays the last cell; the   Offset table at SS and FF and the clock pin
+                 gives about 200 ps of transition and a    gate, an ICGx2 LVT placed at the pin,     slew of the clock report, run 10; gate
+                 delay that spreads by about 94 ps from    drives only the short net to the offset   delays in the clock report.
+                 SS to FF, against 60 ps of pin slew and   buffer, and the plan is derived again
+                 15 ps of offset tolerance.                with the gate's delay (specification,
+                                                           section 9.7).
+DR-17  serious   The tree stage resizes launch buffers to  A group's launch buffer is trimmed among  Offset table, K5 groups one by one in the
+                 SLVT, and the routed trim may not touch   LVT sizes only at the tree stage, so the  ECO log, run 10.
+                 the group buffer, so a product group      routed trim can move every group both
+                 could only be slowed (one group at -8.1   ways. An extra LVT buffer between launch
+                 ps against -20 in run 08).                and group was tried first and dropped
+                                                           (R4-1).
+DR-18  serious   The area target rested on the DFFHQN      The target is 10,700 um2 of placed        make measure (outline) and sign-off
+                 area (2,889 um2) instead of the SDFHx1    standard cells, from the gap between the  cell_area_um2, run 10.
+                 cells after the scan swap (3,611 um2),    mappings in the unit table, and the die
+                 and on the polarity inverters, which no   follows from 53% utilization.
+                 cell choice removes since SDFH has only
+                 QN.
+R4-1   serious   With an extra buffer in each K5 branch,   No launch buffer hangs on a clock gate's  Second tree build of run 09a and the tree
+                 the tree stage hung 17 launch buffers on  output, and the extra buffer was dropped  stage of run 10: every macro pin within 12.6
+                 the solver gate's output, whose ICGx1     (DR-17).                                  ps of its plan.
+                 then drove the solver tree as well;
+                 every clk_sol register moved 10 ps later
+                 and all branches ended late (run 09a,
+                 first build).
+R4-2   minor     The wrapper bench drove the enables with  The bench's stimulus changes one clock-   tb_wrappers in Verilator and Icarus, which
+                 zero delay at the clock edge, and         to-output delay after the edge, as from   counts macro clock pulses against enabled
+                 Verilator let the gated macro clocks see  a flip-flop. The design's own enables     edges and checks that shift opens the gates;
+                 the new values, so history reads failed   come from flip-flops.                     locked bench and gatesim in sign-off.
+                 in Verilator only.
+R4-3   minor     The routed trim times all branches        The trim restores every flavour if its    The guard acting on that case
+                 together, so choices that move the        result is worse than its start.           (runs/run09_gates_area.rst); ECO log of run
+                 reference means can leave every branch                                              10.
+                 worse. On placement estimates, which
+                 each swap invalidates, it went from 13
+                 to 46 ps (run 09a).
+R4-4   serious   The area mapping with the xp cells left   The tree stage's repair closes the        Run 10: sign-off slack and routing.
+                 three Booth digit registers of MAC 0 at   setup; routing at 51% to 55% utilization
+                 -86 ps after placement (ideal clocks,     is judged on run 10.
+                 SS), and the platform bars those cells
+                 to ease congestion.
+R4-5   minor     The flow's ABC scripts set no delay       No per-unit mapping; the whole flat       Unit table of the specification's Size
+                 target, so a unit mapped alone or kept    design takes the area script.             section (make area-table).
+                 as a block is mapped against its own
+                 longest path; the area script then grew
+                 a lane by 16% and the kept top by 2,719
+                 um2.
 =====  ========  ========================================  ========================================  ============================================
 
