@@ -358,6 +358,86 @@ foreach record $records {
 puts "clock_tree: $moved registers moved to leaves, $gated gates given leaf buffers"
 
 # ----------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------
+# The tree builder keeps the few registers of a gated lane's select
+# together even when they lie 74 um apart, and their clock pin slew
+# read 83 ps against 60 ps (run 10, tree stage). A leaf whose sinks span
+# more than leaf_span along either axis is cut at its median, and the
+# far half gets a copy of the leaf driver on the same input net, so both
+# halves keep the depth of the tree.
+set leaf_span 40.0
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set cut 0
+  foreach record [tree_nets] {
+    if {![is_leaf $record]} {
+      continue
+    }
+    set sinks [concat [dict get $record registers] [dict get $record gates]]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set places {}
+    foreach iterm $sinks {
+      lappend places [list $iterm {*}[location [$iterm getInst]]]
+    }
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $leaf_span} {
+      continue
+    }
+    set axis   [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -real -index $axis $places]
+    set half   [expr {[llength $sorted] / 2}]
+    set low    [lrange $sorted 0 [expr {$half - 1}]]
+    set high   [lrange $sorted $half end]
+    set driver [dict get $record driver]
+    set origin [location $driver]
+    set far    $high
+    set centre {}
+    foreach part [list $low $high] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
+      lappend centre [list $cx $cy]
+    }
+    if {[distance $origin [lindex $centre 0]] > [distance $origin [lindex $centre 1]]} {
+      set far $low
+      set place [lindex $centre 0]
+    } else {
+      set place [lindex $centre 1]
+    }
+    incr ::clock_buffer_count
+    set name  clock_split_$::clock_buffer_count
+    set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+    set scale [$block getDbUnitsPerMicron]
+    $copy setLocation [expr {round([lindex $place 0] * $scale)}] [expr {round([lindex $place 1] * $scale)}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set input [[$driver findITerm A] getNet]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach place $far {
+      set iterm [lindex $place 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    refresh_nets [list $input $net [dict get $record net]]
+    puts [format "clock_tree: leaf %s spans %.0f x %.0f um, %d of its %d sinks moved to %s" \
+            [[dict get $record net] getName] $dx $dy [llength $far] [llength $sinks] $name]
+    incr cut
+  }
+  incr split $cut
+  if {$cut == 0} {
+    break
+  }
+}
+puts "clock_tree: $split long leaves cut"
+
+# ----------------------------------------------------------------------
 # Balance gated and free branches
 # ----------------------------------------------------------------------
 # The tree builder balances each gate's subtree apart from the free
@@ -415,10 +495,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # Offset branches (K1 to K5)
 # ----------------------------------------------------------------------
 # Each macro clock pin gets a branch of its own: a launch buffer on an
-# upper tree net or the port net, placed at that net's driver, then the
-# pin's clock gate, an offset buffer and a pin buffer at the pin. The
+# upper tree net or the port net, placed at that net's driver, then an
+# offset buffer, the pin's clock gate and a pin buffer at the pin. The
 # gate never drives the 25 fF pin, whose slew and corner spread would
-# break the limits. The product registers of each leaf get a launch
+# break the limits, and never takes the launch buffer's long wire, whose
+# slew read 93 ps at its clock pin (run 10, tree stage). The product registers of each leaf get a launch
 # buffer on an upper net of their gated branch and a group buffer at the
 # registers. The trimmed buffer (the offset buffer, or a group's launch
 # buffer) never drives a clock pin, so its size leaves the pin slew
@@ -605,13 +686,12 @@ foreach branch $branches {
     set trim   $launch
   } else {
     set last   [clock_buffer $pin_buffer $sinks clock_pin $place]
-    set trim   [clock_buffer $offset_buffer [list [$last findITerm A]] clock_offset $place]
     if {[dict get $branch gate] ne ""} {
-      set head [[dict get $branch gate] findITerm CLK]
+      set trim [clock_buffer $offset_buffer [list [[dict get $branch gate] findITerm CLK]] clock_offset $place]
     } else {
-      set head [$trim findITerm A]
+      set trim [clock_buffer $offset_buffer [list [$last findITerm A]] clock_offset $place]
     }
-    set launch [clock_buffer $launch_buffer [list $head] clock_launch $launch_place]
+    set launch [clock_buffer $launch_buffer [list [$trim findITerm A]] clock_launch $launch_place]
   }
   dict set branch last $last
   dict set branch launch $launch
