@@ -360,82 +360,64 @@ puts "clock_tree: $moved registers moved to leaves, $gated gates given leaf buff
 # ----------------------------------------------------------------------
 # Long leaves
 # ----------------------------------------------------------------------
-# The tree builder keeps the few registers of a gated lane's select
-# together even when they lie 74 um apart, and their clock pin slew
-# read 83 ps against 60 ps (run 10, tree stage). A leaf whose sinks span
-# more than leaf_span along either axis is cut at its median, and the
-# far half gets a copy of the leaf driver on the same input net, so both
-# halves keep the depth of the tree.
-set leaf_span 40.0
+# The tree builder keeps the few registers of a gated lane's select on
+# one leaf even when they lie 89 um apart or far from its driver, and
+# their clock pin slew read 83 ps against 60 ps (run 10, tree stage).
+# Sinks farther than leaf_reach from their leaf driver are grouped by
+# distance, and each group gets a copy of the driver at its centre, on
+# the driver's input net, so that every sink keeps the depth of the tree.
+set leaf_reach 35.0
 set split 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set cut 0
-  foreach record [tree_nets] {
-    if {![is_leaf $record]} {
-      continue
+foreach record [tree_nets] {
+  if {![is_leaf $record]} {
+    continue
+  }
+  set driver [dict get $record driver]
+  set origin [location $driver]
+  set far {}
+  foreach iterm [concat [dict get $record registers] [dict get $record gates]] {
+    set here [location [$iterm getInst]]
+    if {[distance $origin $here] > $leaf_reach} {
+      lappend far [list $iterm $here]
     }
-    set sinks [concat [dict get $record registers] [dict get $record gates]]
-    if {[llength $sinks] < 2} {
-      continue
+  }
+  while {[llength $far]} {
+    set far   [lsort -real -decreasing -index 1 [lmap item $far {list [lindex $item 0] [distance $origin [lindex $item 1]] [lindex $item 1]}]]
+    set seed  [lindex $far 0 2]
+    set group {}
+    set rest  {}
+    foreach item $far {
+      if {[distance $seed [lindex $item 2]] <= $leaf_reach} {
+        lappend group $item
+      } else {
+        lappend rest [list [lindex $item 0] [lindex $item 2]]
+      }
     }
-    set places {}
-    foreach iterm $sinks {
-      lappend places [list $iterm {*}[location [$iterm getInst]]]
-    }
-    set xs [lmap place $places {lindex $place 1}]
-    set ys [lmap place $places {lindex $place 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($dx, $dy) <= $leaf_span} {
-      continue
-    }
-    set axis   [expr {$dx >= $dy ? 1 : 2}]
-    set sorted [lsort -real -index $axis $places]
-    set half   [expr {[llength $sorted] / 2}]
-    set low    [lrange $sorted 0 [expr {$half - 1}]]
-    set high   [lrange $sorted $half end]
-    set driver [dict get $record driver]
-    set origin [location $driver]
-    set far    $high
-    set centre {}
-    foreach part [list $low $high] {
-      set cx [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]] / [llength $part]}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]] / [llength $part]}]
-      lappend centre [list $cx $cy]
-    }
-    if {[distance $origin [lindex $centre 0]] > [distance $origin [lindex $centre 1]]} {
-      set far $low
-      set place [lindex $centre 0]
-    } else {
-      set place [lindex $centre 1]
-    }
+    set far $rest
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2 0}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2 1}]] / [llength $group]}]
     incr ::clock_buffer_count
     set name  clock_split_$::clock_buffer_count
     set copy  [odb::dbInst_create $block [$driver getMaster] $name]
     set scale [$block getDbUnitsPerMicron]
-    $copy setLocation [expr {round([lindex $place 0] * $scale)}] [expr {round([lindex $place 1] * $scale)}]
+    $copy setLocation [expr {round($cx * $scale)}] [expr {round($cy * $scale)}]
     $copy setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
+    set net   [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     set input [[$driver findITerm A] getNet]
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $net
-    foreach place $far {
-      set iterm [lindex $place 0]
-      $iterm disconnect
-      $iterm connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
     }
     refresh_nets [list $input $net [dict get $record net]]
-    puts [format "clock_tree: leaf %s spans %.0f x %.0f um, %d of its %d sinks moved to %s" \
-            [[dict get $record net] getName] $dx $dy [llength $far] [llength $sinks] $name]
-    incr cut
-  }
-  incr split $cut
-  if {$cut == 0} {
-    break
+    puts [format "clock_tree: %d sinks of leaf %s moved to %s, up to %.0f um from its driver" \
+            [llength $group] [[dict get $record net] getName] $name [lindex $group 0 1]]
+    incr split
   }
 }
-puts "clock_tree: $split long leaves cut"
+puts "clock_tree: $split leaf driver copies for sinks beyond $leaf_reach um"
 
 # ----------------------------------------------------------------------
 # Balance gated and free branches
