@@ -44,7 +44,7 @@ foreach {direction pin} {in A out Y} {
     }
     set ports [llength [$net getBTerms]]
     lassign [lindex $pins 0] inst mterm master
-    if {$ports == 1 && [llength $pins] == 1 && [regexp {^BUF} $master] && $mterm eq $pin} {
+    if {$ports == 1 && [llength $pins] == 1 && [regexp {^(BUF|HB)} $master] && $mterm eq $pin} {
       puts "PASS scan ports: $name to $inst/$mterm ($master)"
     } else {
       set listed [lmap entry $pins {join $entry /}]

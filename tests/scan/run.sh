@@ -70,7 +70,7 @@ cut_chain=$(awk -v start="${cut_flop//\\/}" '
     return value
   }
   /^ *assign / { lhs = $2; rhs = $4; sub(/;$/, "", rhs); gsub(/\\/, "", lhs); gsub(/\\/, "", rhs); alias[lhs] = rhs }
-  $1 ~ /^(SDFH|BUF|INV)[A-Za-z0-9]*_ASAP7_75t_R$/ { cell = $1; name = $2; gsub(/\\/, "", name); text = ""; inside = 1 }
+  $1 ~ /^(SDFH|BUF|HB|INV)[A-Za-z0-9]*_ASAP7_75t_R$/ { cell = $1; name = $2; gsub(/\\/, "", name); text = ""; inside = 1 }
   inside {
     text = text $0
     if ($0 ~ /;[ \t]*$/) {
