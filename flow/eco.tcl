@@ -45,11 +45,13 @@ if {$::offset_trim_worst > $offset_tolerance} {
 lassign [eco_slack] setup_before hold_before setup_count hold_count
 puts [format "eco: before the edits setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
         $setup_before $setup_count $hold_before $hold_count]
+set slew_before [sta::max_slew_violation_count]
+puts "eco: before the edits $slew_before pins over their maximum slew"
 
 # ----------------------------------------------------------------------
 # Nothing to fix
 # ----------------------------------------------------------------------
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $slew_before == 0} {
   if {$::offset_trim_changed == 0} {
     puts "eco: no violation and no offset trim, the routed database is copied unchanged"
     foreach file {5_route.odb 5_route.sdc} {
@@ -74,6 +76,14 @@ set nets_before  [eco_nets]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Slew limits first. The xp cells drive some routed nets too weakly, and
+# run 10's first final database had 35 pins up to 0.351 ns against the
+# 0.32 ns limit at SS, which only sign-off's electrical check reported.
+if {$slew_before > 0} {
+  repair_design -slew_margin 20 -verbose
+  puts "eco: [sta::max_slew_violation_count] pins over their maximum slew after repair_design"
+}
 
 # Setup first by threshold swaps, which keep each cell's footprint and
 # wiring, then hold by buffers. Setup is checked again, since a hold
@@ -163,3 +173,4 @@ eco_read_parasitics [list slow $spef fast $spef]
 lassign [eco_slack] setup_after hold_after setup_count hold_count
 puts [format "eco: after routing setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
         $setup_after $setup_count $hold_after $hold_count]
+puts "eco: after routing [sta::max_slew_violation_count] pins over their maximum slew"
