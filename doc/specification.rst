@@ -1442,7 +1442,10 @@ xp and x1p cells allowed                 09b     8,224       9,426.5     smaller
 Core 118.422 x 177.66 um                 10      8,224       9,381.8     fewer taps and shorter wires
 =======================================  ======  ==========  ==========  ============================================
 
-{FINAL_AREA_SENTENCE}
+The final layout of run 10 holds 10,074.1 um2 of standard cells and taps
+(``make measure``), 15.1% less than the 11,860.4 um2 of run 08 and under the
+target of 10,700 um2. The tree stage added 647 um2 to the placement, with
+3,930 hold buffers, and routing and the ECO stage 46 um2 more.
 
 Other levers were weighed and not taken. Mapping units apart costs more than
 it gains, because the flow's ABC scripts set no delay target and map each
@@ -1571,15 +1574,17 @@ The tree is built in five steps, all by query on the placed database.
    macro tree of their own (a pin without a gate is disconnected itself).
    The tree is sized with the M5 wire resistance (19 ohm/um) instead of the
    platform's average of 51 ohm/um, from SLVT BUFx12 and BUFx16f buffers in
-   clusters of up to 30 registers and 35 um. Clusters of 50 um left the
-   worst clock pin slew of run 08 at 57.8 ps against 60 ps, on leaves of ten
-   lane select registers spread across the whole span.
+   clusters of up to 30 registers and 35 um.
 2. Every register and clock gate must hang on a leaf, a net driven by a
    buffer that feeds no further buffer. The tree builder leaves an occasional
    register on an upper net (in run 05 a tap port register sat 70 um from its
    driver with 140 ps of slew) and hangs clock gates on its delay chains. Such
    a register moves to the nearest leaf of its branch, and such a gate gets a
-   leaf buffer of its own.
+   leaf buffer of its own. Sinks more than 35 um from their leaf driver get a
+   copy of the driver at their centre, on the driver's input net. The tree
+   builder kept the few select registers of some gated lanes on one leaf up
+   to 89 um long, with 83 ps of clock pin slew at SS (run 10's first tree
+   build); run 08's worst pin, at 57.8 ps of 60 at TT, sat on such a leaf.
 3. Leaf nets whose registers arrive more than 25 ps before the domain's median
    leaf at the slow corner get a buffer at their driver. The gated lane and
    solver branches are balanced this way against the free branches.
@@ -1587,8 +1592,9 @@ The tree is built in five steps, all by query on the placed database.
    of their own. A launch buffer sits at the driver of an upper tree net (or
    of the clock port), so that no leaf carries it, and never on a clock
    gate's output, which drives its whole gated tree. A macro branch runs
-   from the launch buffer through the pin's clock gate, resized to ICGx2
-   LVT and moved to the pin, to an offset buffer and a BUFx6f pin buffer.
+   from the launch buffer to an offset buffer at the pin, then through the
+   pin's clock gate, resized to ICGx2 LVT and moved to the pin, to a BUFx6f
+   pin buffer.
    The product registers end on a BUFx8 group buffer, so that no small
    buffer or gate drives a clock pin. The upper
    net is chosen from its arrival and its distance to the sinks, and after a
@@ -1730,6 +1736,66 @@ sped up, which is why the branches are now built from LVT. In run 08, built
 so, the trim changed 54 buffers; bank 7's read clock read -67.8 ps at the
 slow corner before it, and afterwards every macro pin and K5 lay within
 8.5 ps of its plan at both corners.
+
+9.7 Macro Clock Gates
+---------------------
+
+Each of the twenty macro clock pins is gated by the enable of its port
+(``rclk`` by ``ren_in``, ``wclk`` by ``wen_in``) through an ICG in the memory
+wrapper, so that a macro sees a clock edge only in a cycle that reads or
+writes it. The kit's Liberty charges 1.345 pJ on every edge of ``rclk`` and
+``wclk``, enabled or not, and in run 08 the ungated pins drew 47.8 mW of the
+88.6 mW that sign-off gives for the workload. The enables also still reach
+the macros, which qualify every access by them, so the gate changes no
+result (the locked testbench runs unchanged).
+
+The gate is part of its pin's offset branch. Before CTS the tree stage takes
+the gate's clock input off the tree and leaves the pin on the gate's output,
+since a gate left in the wrapper would otherwise drive nothing once the pin
+is hung on its branch (design review DR-15). After the tree is built, the
+gate is resized to ICGx2 LVT and placed at the pin, between the branch's
+offset buffer and its pin buffer, so that the gate drives only the short net
+to the pin buffer and takes its clock from a buffer beside it. An ICGx1 on
+the 25 fF pin would give about 200 ps of transition and a delay that spreads
+by about 94 ps from SS to FF (DR-16). A gate at the end of the launch
+buffer's long wire, as first built, read up to 92.8 ps of slew at its clock
+input at SS (run 10's first tree build). ``scripts/clock_gates.tcl`` in ``make measure`` finds exactly one
+gate in the clock fan-in of each pin, enabled by that port's enable and
+opened by ``scan_en``, and fails on the damaged case
+``tests/cases/clock_gates_bad.tcl``.
+
+The offset plan of section 9 is derived again with the gate in the branch.
+An offset is taken against the register tree, and the launch buffer sits on
+that tree, so a branch's corner spread comes only from the part of its delay
+that scales unlike the tree. The gate adds one cell stage at the pin, and the
+tree stage moves the launch up the tree by about the same delay at SS. At FF
+the launch then gains the tree's ratio of that delay (0.66, from the clk_sol
+insertion of run 10: 215.3 ps at FF against 326.0 ps at SS) while the gate loses its own. In run 10 the
+twenty gates took 14.7 to 25.6 ps at SS (mean 21.8 ps) and 8.7 to 12.6 ps at
+FF (mean 11.3 ps), a ratio of 0.52, by the clock report on the sign-off
+parasitics.
+So the gate moves a macro offset at FF by about 11.3 - 0.66 x 21.8 = -3 ps against SS, well
+inside the 15 ps tolerance beside the 8.5 ps of corner spread of section 9.2,
+and the plan values stand. No pin is left ungated: every gated pin lies
+within 15 ps of its plan at both corners in run 10 (section 14.1).
+
+The enable of each gate comes from the same flip-flop as the macro's
+``ren_in`` or ``wen_in`` and must be set up to the gate's clock, which arrives
+one gate and pin buffer delay ahead of the pin, some 70 to 90 ps before the
+domain's mean register arrival at SS, against a clock period of 1,111 ps
+(clk_sol) or 1,286 ps (clk_rx). The ICG cells carry clock gating checks in
+their Liberty, which the flow's repair and sign-off's timing include with
+every other check. Sign-off's worst setup slack of run 10 at SS is +4.2 ps
+and its worst hold slack at FF +7.7 ps over all checks; the gating checks'
+own slacks were not listed separately.
+
+``scan_en`` holds every macro clock gate open in shift mode, as it holds the
+lane and solver gates. The macros are on no scan chain, but their enables
+come from scan flip-flops, whose shift values would otherwise decide the
+macro clocks. With the gates open, every macro pin sees every shift edge, as
+an ungated pin did in release 1.1, so shift-mode timing at the macros is
+unchanged. In capture, with ``scan_en`` low, the gates follow their enables
+as in function.
 
 10. Floorplan
 =============
