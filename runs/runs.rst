@@ -33,4 +33,12 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                block, core 127.44 x 191.16
                                                                                                um; make signoff passes;
                                                                                                release 1.1
+09a    73603dd  CTS             .         .           .          .         .    11,825 (54%)   macro clock gates in their
+                                                                                               offset branches, K5 launch
+                                                                                               kept LVT
+09b    d7fff92  detailed place  -86       .           +34        .         .    9,427 (44%)    area mapping with the xp
+                                                                                               cells (three placements)
+10     220346b  sign-off        +4.2      0           +7.7       0         0    9,956 (54%)    gated macro clocks, area
+                                                                                               mapping, core 118.4 x 177.7
+                                                                                               um; electrical fails (2 pins)
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

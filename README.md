@@ -23,11 +23,37 @@ passes on the same build, so `make signoff` exits without error. Release 1.0 (ru
 21b35d9) passed sign-off too, but missed three scheduled offsets at SS and the outline script's
 utilization bound (runs/run07_closing.rst).
 
-Main is newer than release 1.1 and is not yet signed off. It holds the release 1.2 work: a clock
-gate on each macro clock pin inside its offset branch, the area mapping with the kit's small xp
-cells, an outline derived for the smaller cell area, the shift-mode Liberty models and SDF in
-`make handoff`, and the power split, gate check and area table scripts. Release 1.1 stays
+Main is newer than release 1.1 and is not signed off. It holds the release 1.2 work: a clock gate
+on each of the twenty macro clock pins inside its offset branch, the flat design mapped with the
+flow's area script and the kit's small xp and x1p cells, an outline derived again for the smaller
+cells, a tree stage that copies far leaf drivers and keeps the K5 launch buffers LVT, an ECO stage
+that repairs maximum slew, the shift-mode Liberty models and SDF in `make handoff`, and the power
+split, clock gate check, latest-arrival limit and area table scripts. Its layout is run 10
+(runs/run10_release12.rst), built by `make signoff` in fresh clones of main with empty build folders
+from commit d7fff92 to commit 220346b. On run 10, `signoff run` gives **SIGNOFF FAIL**: 27 checks
+pass and `electrical` fails on two pins over the 0.32 ns slew limit at SS (`u_capture.hist_wen[0]`
+SI at 0.329 ns and `wire19504/Y` at 0.327 ns), so release 1.2 is not signed off. Release 1.1 stays
 buildable from commit 57d4246 (`git checkout 57d4246`, then `make signoff`).
+
+![Routed layout of run 10, signal metals M2 to M7](runs/run10/layout.png)
+
+Run 10 is compared with release 1.1 below. Every run 10 figure is from `signoff run` on its
+extracted layout or from the project's scripts on its final database with that run's parasitics.
+
+| Figure | Release 1.1 (run 08) | Run 10 | Source |
+|---|---|---|---|
+| Cells after synthesis | 82,214 (10,413 um2) | 83,487 (8,224 um2) | sign-off `size`; `make unit-cells` |
+| Standard cells and taps, final layout | 11,860.4 um2 | 10,074.1 um2 (-15.1%, target 10,700) | `make measure` (outline) |
+| Die | 129.60 x 193.32 um, 25,054 um2 | 120.58 x 179.82 um, 21,683 um2 (target 23,000) | sign-off `goals` |
+| Utilization, own and sign-off count | 51.6% and 54.3% | 51.2% and 54.4% | `make measure` |
+| Power on the workload | 88.62 mW | 41.58 mW (target 60) | sign-off `power` |
+| Power with no burst (last 1 us of the workload) | 75.54 mW | «IDLE» | `make power-idle` |
+| Hold buffers | 5,617, 409.5 um2 (3.45%) | 4,316, 440.5 um2 (4.37%) | `make measure` |
+| Setup slack at SS and FF (func) | +18.8 ps, +429.0 ps | +4.2 ps, +443.1 ps | sign-off `slack` |
+| Hold slack at SS and FF (func) | +19.4 ps, +6.2 ps | +31.7 ps, +7.7 ps | sign-off `slack` |
+| Clock pin slew at TT | 57.8 ps | 44.5 ps (target at most 54) | sign-off `clocks` |
+| clk_sol insertion at SS, mean and latest | 306.0 ps, 326.9 ps | 326.0 ps, 349.8 ps (limit 350) | `make measure` |
+| SLVT share of logic cells | 8.30% | 24.53% (limit 25%) | `make measure` |
 
 ## Targets and results
 
@@ -75,17 +101,28 @@ corners named a reference pin 0.36 ps off the FF mean and moved an input path's 
 
 Open and weak:
 
-- `make ci` takes 23.9 minutes, against an aim of 20 (below). Global placement alone takes 11 to
-  12 minutes and hardly gains from threads (10.6 minutes at 8 threads in run 08, 11.1 at 4 in CI),
-  and with synthesis (5 minutes), the floorplan and the early sign-off run (3 to 3.5 minutes) the
-  serial flow chain fills almost all of the 23.9 minutes; 20 would need a different placement in CI
-  than in the release flow, which was not done.
-- Margins are thin in places: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at FF, and
-  the two utilization counts 0.4 and 0.6 points inside their limits.
-- K5's product groups read -14.2 ps at SS on average: their launch buffers, which the tree stage
-  sizes, are often SLVT already, so the trim can only slow them, and one group of 14 registers
-  stays at -8.1 ps.
-- The size is 1.6 times the planned 51,000 cells, mostly in the solver.
+- Release 1.2 is not signed off. Run 10 fails sign-off's `electrical` check on two pins at SS
+  (0.329 ns and 0.327 ns against 0.32 ns). The ECO stage's slew repair (20% margin on the flow's
+  estimate) cleared 33 of the first final database's 35 misses; the extraction reads these two
+  above the estimate. A rerun with a 40% margin rewired 2,033 nets and had not finished its
+  detailed routing when this was written. The ECO stage needs a repair that judges slew on the
+  extracted parasitics.
+- Thin margins on run 10: latest clk_sol flip-flop at 349.8 ps against 350 (the mean is 326.0 ps,
+  20 ps above run 08), setup +4.2 ps at SS, SLVT share 24.53% against 25%, and the own utilization
+  count 51.2% against 51%, because the core was sized from an estimate before the tree stage.
+- The xp and x1p cells, which the platform bars to ease congestion, raised detailed routing's first
+  pass from 25,746 to 31,246 violations (it ended with none) and made the slew misses above.
+- Hold buffers are fewer (4,316 against 5,617) but, as HB4xp67 delay cells, take more area (4.37%).
+- `make ci` took 28.6 minutes at commit 3318209 with run 10's detailed routing beside it at lower
+  priority, against an aim of 20; it was not timed on an idle machine in this work.
+- The idle power comes from the last 1 us of the locked workload, which holds four register reads.
+- The unit table of the specification (section 8.2) was made with release 1.1's settings; the cells
+  of run 10 by unit come from its flat netlist (`make unit-cells`).
+- flow/scan_stitch.tcl still takes only BUF cells as existing port buffers; the scan ports carry none
+  when it runs, so this does not act.
+- Unchanged: chip-level timing and ATPG are not delivered; SINGULAR is not reachable from the ports
+  (design review DR-13, partial); the size is 1.6 times the planned 51,000 cells, mostly in the
+  solver.
 
 The design review table (`doc/design_review.rst`) lists what covers each finding, and
 `doc/integration.rst` gives the hand-off views, pin order, clocks, budgets, resets, scan and power
@@ -109,7 +146,8 @@ one, and the model and simulations beside it in the other.
 
 From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes at commit
 8ac080b with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
-used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. The parts of
+used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. At commit
+3318209 (release 1.2 work) it took 28.6 minutes beside a full flow run. The parts of
 the 27.2-minute run took these times.
 
 | Part | Time |
@@ -142,6 +180,7 @@ The make targets are these.
 | `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
 | `make power-split` | sign-off's power by group (macros, clock tree, registers, logic) and by kind, over the workload and over its idle last microsecond (`make power-idle`, the power check run again on that window), each total equal to sign-off's |
+| `make unit-cells AREA_RUN_ID=...` | cells and area of the flow's netlist by planned unit, written into the specification's Size section (`unit-cells-bad` must fail) |
 | `make area-table AREA_RUN_ID=...` | synthesises every unit alone in both mappings with the flow's settings (`flow/unit.mk`, one thread per run under `make -j`), splits the flow's netlist and the final database by unit and cell family, and writes the table of the specification's Size section |
 | `make handoff-bad`, `pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `check-outline-bad`, `clock-report-bad`, `clock-gates-bad`, `power-split-bad`, `area-table-bad` | the damaged cases of those scripts, each of which must fail (`clock-gates-bad` needs a database with gated macro clock pins, named by `GATED_DB`) |
 
