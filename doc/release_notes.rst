@@ -6,7 +6,20 @@
 vnle_trainer: Release Notes
 ==================================
 
-1. Release 1.1
+1. Work After Release 1.1
+=========================
+
+Main holds the release 1.2 work (power and area recovery), whose layout is
+run 10. It is not a release: ``signoff run`` fails on run 10's ``electrical``
+check, two pins over the 0.32 ns slew limit at SS. Against release 1.1 it
+cuts the power on the workload from 88.62 to 41.58 mW, the standard cells and
+taps from 11,860.4 to 10,074.1 um2 and the die from 25,054 to 21,683 um2. The
+hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
+``vnle_trainer_func_FF.lib``, beside new models of mode shift and an SDF at
+each corner. The README and the run record of run 10 give the figures and
+what is open.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 08, built by ``make`` in a fresh clone with
@@ -17,7 +30,7 @@ nothing pending, and every one of the project's own scripts in ``make
 measure``, ``make scan-flush`` and ``make xprop`` passes on that build. Its
 figures are in the README's target table and in the run record of run 08.
 
-1.1 Changes Since Release 1.0
+2.1 Changes Since Release 1.0
 -----------------------------
 
 ==============================================  ==============================
@@ -38,7 +51,7 @@ naming the register pin nearest that corner's   SDC repeats sign-off's hold
 mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 ==============================================  ==============================
 
-1.2 Known Limitations
+2.2 Known Limitations
 ---------------------
 
 - The regfile macros have typical-only timing views and empty layouts, so the
@@ -48,7 +61,7 @@ mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 - Thin margins: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at
   FF, and the utilization counts 0.4 and 0.6 points inside their limits.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
@@ -56,7 +69,7 @@ Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
 the README's target table and in the run record of run 07. ``signoff run`` gives SIGNOFF PASS with
 nothing pending. ``make signoff`` exits with an error, because the project's
 offset and outline scripts fail on three offsets at SS and on the utilization
-by sign-off's count (section 2.2). Release 1.1 removes both.
+by sign-off's count (section 3.2). Release 1.1 removes both.
 
 The release holds the RTL, the specification and interface specification,
 the bench and unit benches, constraints for modes ``func`` and ``shift``, the
@@ -64,7 +77,7 @@ flow from synthesis to GDS with the ECO stage, the sign-off configuration,
 the project's target scripts, and the targets that build and read back the
 hand-off views (``make handoff``). No view is committed.
 
-2.1 Changes Since Run 05
+3.1 Changes Since Run 05
 ------------------------
 
 The changes below are listed with the check that they close.
@@ -85,7 +98,7 @@ branch a macro pin, offset plan K2 and K3 at    ``make measure``
 Outline script held to 51% to 55%               ``make measure``
 ==============================================  ==============================
 
-2.2 Known Limitations
+3.2 Known Limitations
 ---------------------
 
 Release 1.0 had these known limitations.

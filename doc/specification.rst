@@ -1777,7 +1777,8 @@ parasitics.
 So the gate moves a macro offset at FF by about 11.3 - 0.66 x 21.8 = -3 ps against SS, well
 inside the 15 ps tolerance beside the 8.5 ps of corner spread of section 9.2,
 and the plan values stand. No pin is left ungated: every gated pin lies
-within 15 ps of its plan at both corners in run 10 (section 14.1).
+within 15 ps of its plan at SS and FF in run 10, by the clock report on
+the sign-off parasitics (the tables of section 14 are still those of run 08).
 
 The enable of each gate comes from the same flip-flop as the macro's
 ``ren_in`` or ``wen_in`` and must be set up to the gate's clock, which arrives
