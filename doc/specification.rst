@@ -2422,3 +2422,36 @@ FF      shift  +6.2        ``u_regs.loading[7]$_SDFFE_PN0P_/SI``  0        +18.0
 ======  =====  ==========  =====================================  =======  ===============
 
 .. generated end: hold
+
+14.3 Power
+----------
+
+Sign-off's power check simulates the final netlist over the bench's workload
+and charges each instance at TT; the macros add the fixed 14.6 mW that the
+limits give for their arrays (2.5 mW a history macro, 1.2 mW a bank).
+``make power-split`` splits its figure into the macros, the clock tree
+(buffers, inverters and clock gates reached from a clock port), the
+registers and the rest of the logic, and checks that the groups add up to
+sign-off's total. The power with no burst is the same check run again by
+sign-off on the last 1 us of the workload (``make power-idle``), which
+follows the last tap strobe and holds only four register reads. The figures
+of release 1.1 (run 08) and release 1.2 (run 10) are listed below, in mW.
+
+==========  =========  =========  =========  =========
+Group       Run 08     Run 10     Run 08     Run 10
+            workload   workload   idle       idle
+==========  =========  =========  =========  =========
+Macros      63.69      19.43      63.65      15.89
+Clock tree  7.19       7.12       4.07       3.77
+Registers   9.67       9.69       5.88       5.90
+Logic       8.06       5.34       1.94       1.36
+Total       88.62      41.58      75.54      26.92
+==========  =========  =========  =========  =========
+
+The macro clock gates take the macros' clock pin power from 47.77 mW to
+3.51 mW on the workload and to nothing in the idle stretch, where every
+enable is low. What is left of the macros is the fixed 14.6 mW and their
+leakage. The clock tree now holds 964 cells with the 20 macro gates, and the
+logic lost 2.7 mW with its area. The workload figure of 41.58 mW meets the
+release 1.2 goal of at most 60 mW. Glitch power is not counted, since the
+activity comes from a simulation without cell delays.

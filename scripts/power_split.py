@@ -37,7 +37,8 @@ def number(text, where):
         value = float(text)
     except ValueError:
         raise Failure(f"{where}: unparsed number '{text}'") from None
-    if not math.isfinite(value) or value < 0:
+    # Liberty tables can give a cell a slightly negative internal power.
+    if not math.isfinite(value):
         raise Failure(f"{where}: unparsed number '{text}'")
     return value
 

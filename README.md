@@ -47,7 +47,7 @@ extracted layout or from the project's scripts on its final database with that r
 | Die | 129.60 x 193.32 um, 25,054 um2 | 120.58 x 179.82 um, 21,683 um2 (target 23,000) | sign-off `goals` |
 | Utilization, own and sign-off count | 51.6% and 54.3% | 51.2% and 54.4% | `make measure` |
 | Power on the workload | 88.62 mW | 41.58 mW (target 60) | sign-off `power` |
-| Power with no burst (last 1 us of the workload) | 75.54 mW | not yet measured (the idle check was running) | `make power-idle` |
+| Power with no burst (last 1 us of the workload) | 75.54 mW | 26.92 mW | `make power-idle` |
 | Hold buffers | 5,617, 409.5 um2 (3.45%) | 4,316, 440.5 um2 (4.37%) | `make measure` |
 | Setup slack at SS and FF (func) | +18.8 ps, +429.0 ps | +4.2 ps, +443.1 ps | sign-off `slack` |
 | Hold slack at SS and FF (func) | +19.4 ps, +6.2 ps | +31.7 ps, +7.7 ps | sign-off `slack` |
