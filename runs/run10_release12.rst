@@ -122,9 +122,12 @@ with the sign-off parasitics while ``make measure`` ran in the clone).
 =====================
 
 - Sign-off fails on ``electrical`` (two pins), so run 10 is not a release.
-  A copy of the routed build was given a 40% slew margin in the ECO stage;
-  its repair touched 1,028 cells and 2,033 nets, and its detailed routing had
-  not finished when this record was written.
+  A copy of the routed build was given a 40% slew margin in the ECO stage
+  (not committed). Its repair touched 1,028 cells and rewired 2,033 nets, and
+  after routing the ECO log read setup -11.84 ps and hold -8.61 ps with 5
+  pins still over their slew, so it was stopped. A wider margin on the
+  estimate is no cure; the repair must judge slew on the extracted
+  parasitics.
 - The first final database's latest clk_sol flip-flop read 357.7 ps against
   350 ps; the second reads 349.8 ps. The rise of the clk_sol mean from 306.0
   ps (run 08) to 326.0 ps was not traced to one cause.

@@ -104,8 +104,8 @@ Open and weak:
 - Release 1.2 is not signed off. Run 10 fails sign-off's `electrical` check on two pins at SS
   (0.329 ns and 0.327 ns against 0.32 ns). The ECO stage's slew repair (20% margin on the flow's
   estimate) cleared 33 of the first final database's 35 misses; the extraction reads these two
-  above the estimate. A rerun with a 40% margin rewired 2,033 nets and had not finished its
-  detailed routing when this was written. The ECO stage needs a repair that judges slew on the
+  above the estimate. A rerun with a 40% margin rewired 2,033 nets and ended with setup -11.8 ps,
+  hold -8.6 ps and 5 pins still over, so it was stopped. The ECO stage needs a repair that judges slew on the
   extracted parasitics.
 - Thin margins on run 10: latest clk_sol flip-flop at 349.8 ps against 350 (the mean is 326.0 ps,
   20 ps above run 08), setup +4.2 ps at SS, SLVT share 24.53% against 25%, and the own utilization
