@@ -114,9 +114,9 @@ The ECO log of the second final database reads::
 
 so the flow's own extraction saw the two misses as well, and the repair
 judged them on the placement estimate, where they lay inside the 20% margin.
-The outline, clock gate, cell mix and hold buffer scripts pass on this
-database, and the clock report passes at SS and FF in mode func (run by hand
-with the sign-off parasitics while ``make measure`` ran in the clone).
+Every script of ``make measure`` passes on this database (clock report at
+SS and FF in both modes, hold buffers, cell mix, outline and clock gates;
+run10/measure.txt).
 
 4. Not Met or Not Run
 =====================
