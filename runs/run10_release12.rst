@@ -133,6 +133,11 @@ run10/measure.txt).
   ps (run 08) to 326.0 ps was not traced to one cause.
 - The ECO stage repaired setup from -12.7 ps to +4.2 ps at SS; the margin is
   thin.
-- ``make handoff`` and its damaged cases, ``make power-split`` and
-  ``make scan-flush`` on the final database are reported in the README where
-  they finished before this record was written.
+- ``make scan-flush`` (24 chains, the cut copy failing in chain 9 alone) and
+  ``make xprop`` passed in the same ``make signoff``. ``make handoff`` on the
+  final database passed all 30 steps, the shift-mode models and the SDF
+  read-backs among them. ``make power-split`` gave 41.58 mW on the workload
+  and 26.92 mW idle (run10/power_split.txt). The damaged cases of the
+  hand-off were still running when this record was written, and
+  ``make handoff-docs`` was not run, so the generated tables of the
+  specification and the integration notes still give run 08.

@@ -33,7 +33,10 @@ split, clock gate check, latest-arrival limit and area table scripts. Its layout
 from commit d7fff92 to commit 220346b. On run 10, `signoff run` gives **SIGNOFF FAIL**: 27 checks
 pass and `electrical` fails on two pins over the 0.32 ns slew limit at SS (`u_capture.hist_wen[0]`
 SI at 0.329 ns and `wire19504/Y` at 0.327 ns), so release 1.2 is not signed off. Every script of
-`make measure` passes on run 10 (runs/run10/measure.txt). Release 1.1 stays
+`make measure` passes on run 10 (runs/run10/measure.txt), as do `make scan-flush` and `make xprop`,
+so `make signoff` fails there on the sign-off run alone. `make handoff` on run 10 wrote every view,
+the new Liberty models of mode shift and the SDF at SS and FF among them, and all 30 steps and
+read-backs passed. Release 1.1 stays
 buildable from commit 57d4246 (`git checkout 57d4246`, then `make signoff`).
 
 ![Routed layout of run 10, signal metals M2 to M7](runs/run10/layout.png)
