@@ -137,7 +137,10 @@ run10/measure.txt).
   ``make xprop`` passed in the same ``make signoff``. ``make handoff`` on the
   final database passed all 30 steps, the shift-mode models and the SDF
   read-backs among them. ``make power-split`` gave 41.58 mW on the workload
-  and 26.92 mW idle (run10/power_split.txt). The damaged cases of the
-  hand-off were still running when this record was written, and
-  ``make handoff-docs`` was not run, so the generated tables of the
+  and 26.92 mW idle (run10/power_split.txt). On run 10's hand-off,
+  ``handoff-bad`` (LEF, GDS, both modes' models, model comparison, netlist,
+  SDF), ``pin-order-bad``, ``offset-table-bad``, ``hold-buffers-bad``,
+  ``clock-gates-bad`` (on the gated final database) and ``clock-report-bad``
+  each failed on every fault, as they must. ``make handoff-docs`` was not
+  run, so the generated tables of the
   specification and the integration notes still give run 08.

@@ -36,7 +36,8 @@ SI at 0.329 ns and `wire19504/Y` at 0.327 ns), so release 1.2 is not signed off.
 `make measure` passes on run 10 (runs/run10/measure.txt), as do `make scan-flush` and `make xprop`,
 so `make signoff` fails there on the sign-off run alone. `make handoff` on run 10 wrote every view,
 the new Liberty models of mode shift and the SDF at SS and FF among them, and all 30 steps and
-read-backs passed. Release 1.1 stays
+read-backs passed; their damaged cases, and those of the pin order, offset table, hold buffer, clock
+gate and clock report scripts, each failed on every fault. Release 1.1 stays
 buildable from commit 57d4246 (`git checkout 57d4246`, then `make signoff`).
 
 ![Routed layout of run 10, signal metals M2 to M7](runs/run10/layout.png)
