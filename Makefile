@@ -39,7 +39,8 @@ FLOORPLAN_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/connect_supply.tcl flow/check_place.tcl
 CTS_INPUTS       := flow/clock.mk flow/clock_prepare.tcl flow/clock_tree.tcl flow/offset_plan.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/route.mk flow/fastroute.tcl
-ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_util.tcl flow/offset_plan.tcl flow/offset_trim.tcl
+ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_util.tcl flow/offset_plan.tcl \
+                    flow/offset_trim.tcl
 FINAL_INPUTS     := flow/upper_metal_rc.tcl
 
 .PHONY: FORCE
@@ -97,16 +98,22 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 
 # The ECO reads the routed database of the base variant and writes its
 # own as variant eco, from which the final report and GDS are made. With
-# no violation it copies the routed database unchanged.
+# no violation it copies the routed database unchanged. The slew round
+# then extracts that result and resizes the drivers of nets still over
+# their slew limit.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/vnle_trainer/eco
 
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_SOURCE=../base ECO_EXTRACT_SPEF=5_4_eco.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_extract \
+	  ECO_EXTRACT_SOURCE=. ECO_EXTRACT_SPEF=5_5_slew.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done

@@ -12,7 +12,7 @@ failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
 R2-1 to R2-4 from a second one, R3-1 to R3-8 from the layout runs, DR-15 to
 DR-18 from the review of the release 1.2 plan (power and area recovery), and
-R4-1 to R4-5 from the work on release 1.2. A finding whose cover is not yet in
+R4-1 to R4-6 from the work on release 1.2. A finding whose cover is not yet in
 place says so.
 
 1. Findings
@@ -187,5 +187,11 @@ R4-5   minor     The flow's ABC scripts set no delay       No per-unit mapping; 
                  longest path; the area script then grew
                  a lane by 16% and the kept top by 2,719
                  um2.
+R4-6   serious   The ECO's repair_design judges the nets   A slew round after the ECO extracts its   ECO log of run 11 (one driver resized,
+                 that it creates on estimates, and chose   result and resizes each driver of a net   0.329 to 0.122 ns); sign-off electrical,
+                 an HB1xp67 delay cell as a repeater on a  over its limit to the smallest equal      run 11.
+                 61 um scan hop, which extraction put at   cell of its flavour that leaves the net
+                 0.329 ns against 0.32 ns at SS (run 10,   10% under the limit, never a delay cell
+                 sign-off electrical).                     (flow/eco_slew.tcl).
 =====  ========  ========================================  ========================================  ============================================
 

@@ -80,6 +80,8 @@ global_route -start_incremental
 # Slew limits first. The xp cells drive some routed nets too weakly, and
 # run 10's first final database had 35 pins up to 0.351 ns against the
 # 0.32 ns limit at SS, which only sign-off's electrical check reported.
+# The new nets are estimated here, so eco_slew.tcl checks the slews again
+# on the extracted result.
 if {$slew_before > 0} {
   repair_design -slew_margin 20 -verbose
   puts "eco: [sta::max_slew_violation_count] pins over their maximum slew after repair_design"
@@ -110,53 +112,9 @@ if {$setup_edited < 0.0 || $hold_edited < 0.0} {
 }
 
 # ----------------------------------------------------------------------
-# Placement of new and resized cells
+# Placement, routing and fill
 # ----------------------------------------------------------------------
-# Every cell that the edits left alone is locked, so the legalizer moves
-# only new cells and those whose size changed, and the wiring of the
-# rest stays valid.
-set movable [eco_changed_cells $cells_before]
-set locked  [eco_lock_others $movable]
-detailed_placement
-eco_unlock $locked
-check_placement -verbose
-puts "eco: [llength $movable] new or resized cells placed, [llength $locked] cells locked"
-
-# ----------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------
-# A net keeps its wiring only if its pins and their cells are exactly as
-# routed. The others lose their wires, and the incremental global route
-# gives them guides for the detailed router.
-set touched [eco_touched_nets $cells_before $nets_before]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: wiring of [llength $touched] nets removed"
-
-# Threshold swaps alone change no wire, and the router is skipped.
-if {[llength $touched]} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  eco_check_guides $touched
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set markers [eco_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  puts "eco: $markers router markers after detailed routing"
-  if {$markers > 0} {
-    error "eco: detailed routing left $markers markers"
-  }
-}
-
-# ----------------------------------------------------------------------
-# Fill and supply
-# ----------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_place_and_route $cells_before $nets_before 5_4_eco
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -164,13 +122,4 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 # ----------------------------------------------------------------------
 # Slack of the result
 # ----------------------------------------------------------------------
-# The database is written first, so that this extraction stays out of it.
-set spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-eco_read_parasitics [list slow $spef fast $spef]
-lassign [eco_slack] setup_after hold_after setup_count hold_count
-puts [format "eco: after routing setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
-        $setup_after $setup_count $hold_after $hold_count]
-puts "eco: after routing [sta::max_slew_violation_count] pins over their maximum slew"
+eco_report_result 5_4_eco_routed

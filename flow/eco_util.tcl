@@ -202,3 +202,65 @@ proc eco_markers {report} {
   close $channel
   return $count
 }
+
+# ----------------------------------------------------------------------
+# Placement and routing of the edits
+# ----------------------------------------------------------------------
+# Every cell that the edits left alone is locked, so the legalizer moves
+# only new cells and those whose size changed, and the wiring of the
+# rest stays valid. A net keeps its wiring only if its pins and their
+# cells are exactly as routed. The others lose their wires, and the
+# incremental global route gives them guides for the detailed router.
+# Threshold swaps alone change no wire, and the router is skipped. The
+# caller removes the fillers and starts the incremental global route
+# before its edits.
+proc eco_place_and_route {cells_before nets_before stem} {
+  set movable [eco_changed_cells $cells_before]
+  set locked  [eco_lock_others $movable]
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
+  puts "eco: [llength $movable] new or resized cells placed, [llength $locked] cells locked"
+
+  set touched [eco_touched_nets $cells_before $nets_before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: wiring of [llength $touched] nets removed"
+
+  if {[llength $touched]} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+    eco_check_guides $touched
+
+    set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+    detailed_route -output_drc $drc_report \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set markers [eco_markers $drc_report]
+    puts "eco: $markers router markers after detailed routing"
+    if {$markers > 0} {
+      error "eco: detailed routing left $markers markers"
+    }
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+# Slack and slew of the written database on its own extraction. The
+# caller writes the database first, so that the extraction stays out of
+# it.
+proc eco_report_result {stem} {
+  set spef $::env(OBJECTS_DIR)/$stem.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_read_parasitics [list slow $spef fast $spef]
+  lassign [eco_slack] setup hold setup_count hold_count
+  puts [format "eco: after routing setup %.2f ps (%d endpoints under 0), hold %.2f ps (%d)" \
+          $setup $setup_count $hold $hold_count]
+  puts "eco: after routing [sta::max_slew_violation_count] pins over their maximum slew"
+}
