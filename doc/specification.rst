@@ -1687,6 +1687,14 @@ that it adds or reroutes are then estimated. On run 05 its 13 hold buffers
 and one threshold swap read the same slack before and after their routing
 (setup 13.9 ps, hold 5.1 ps with both corners loaded).
 
+The ECO stage first repairs maximum slew with a margin of 20%, which it
+judges on the extracted wires of routed nets but on estimates for the nets
+that it adds. A slew round then extracts the result and resizes the driver
+of each net still over its limit to the smallest equal cell of its flavour
+that leaves the net 10% under the limit, never a delay cell. In run 11 it
+resized one repeater (HB1xp67 to BUFx2) on a 61 um scan hop, from 0.329 ns
+to 0.122 ns against the limit of 0.32 ns, and left setup and hold unchanged.
+
 9.6 Trim on the Routed Block
 ----------------------------
 
@@ -2435,10 +2443,12 @@ registers and the rest of the logic, and checks that the groups add up to
 sign-off's total. The power with no burst is the same check run again by
 sign-off on the last 1 us of the workload (``make power-idle``), which
 follows the last tap strobe and holds only four register reads. The figures
-of release 1.1 (run 08) and release 1.2 (run 10) are listed below, in mW.
+of release 1.1 (run 08) and release 1.2 (run 12) are listed below, in mW.
+Run 10, whose layout run 12 repeats but for one resized repeater, gave the
+same figures to the last digit shown.
 
 ==========  =========  =========  =========  =========
-Group       Run 08     Run 10     Run 08     Run 10
+Group       Run 08     Run 12     Run 08     Run 12
             workload   workload   idle       idle
 ==========  =========  =========  =========  =========
 Macros      63.69      19.43      63.65      15.89

@@ -41,4 +41,9 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 10     220346b  sign-off        +4.2      0           +7.7       0         0    9,956 (54%)    gated macro clocks, area
                                                                                                mapping, core 118.4 x 177.7
                                                                                                um; electrical fails (2 pins)
+11     a9eb01a  sign-off        +4.2      0           +7.7       0         0    9,956 (54%)    slew round on the extracted
+                                                                                               ECO result (run 10's routed
+                                                                                               database); electrical passes
+12     a9eb01a  sign-off        +4.2      0           +7.7       0         0    9,956 (54%)    SIGNOFF PASS from a fresh
+                                                                                               clone; release 1.2
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

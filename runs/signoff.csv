@@ -2,16 +2,16 @@ name,figure,value
 vnle_trainer,bench_burst_spacing,2263
 vnle_trainer,bench_release_to_burst,1776
 vnle_trainer,bench_training_cycles,2624
-vnle_trainer,cell_area_um2,11730.5
-vnle_trainer,core_area_um2,24361.4
-vnle_trainer,die_area_um2,25054.3
+vnle_trainer,cell_area_um2,9956.32
+vnle_trainer,core_area_um2,21038.9
+vnle_trainer,die_area_um2,21683.1
 vnle_trainer,excepted_endpoints,3180
 vnle_trainer,exceptions,38
-vnle_trainer,hold_slack_ns,0.006194
+vnle_trainer,hold_slack_ns,0.007665
 vnle_trainer,max_delays_ns,2.397
 vnle_trainer,period_ns,1.111
-vnle_trainer,power_mw,88.6199
-vnle_trainer,setup_slack_ns,0.018828
-vnle_trainer,synth_cells,82214
-vnle_trainer,timed_endpoints,42181
-vnle_trainer,wire_length_um,506613
+vnle_trainer,power_mw,41.5787
+vnle_trainer,setup_slack_ns,0.004174
+vnle_trainer,synth_cells,83487
+vnle_trainer,timed_endpoints,42221
+vnle_trainer,wire_length_um,491658
