@@ -337,6 +337,7 @@ FINAL_GDS       := $(ECO_RESULTS)/6_final.gds
 FINAL_NETLIST   := $(ECO_RESULTS)/6_final.v
 FLOW_LOGS       := $(FLOW_DIR)/logs/asap7/vnle_trainer/base
 SCAN_REPORT     := $(FLOW_DIR)/reports/asap7/vnle_trainer/base/scan_chains.txt
+ECO_LOGS        := $(FLOW_DIR)/logs/asap7/vnle_trainer/eco
 HANDOFF_ROUTE   := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STA     := sta -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_LIBS    := LIBERTY_COPIES=$(HANDOFF_DIR)/liberty
@@ -487,7 +488,7 @@ hold-table:
 	  for mode in func shift; do \
 	    name=hold_$${corner#*:}_$$mode; \
 	    DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/$${corner%%:*}.spef CORNER=$${corner#*:} MODE=$$mode \
-	      OUT=$(HANDOFF_DIR)/hold/$$name.csv HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log" $(HANDOFF_LIBS) \
+	      OUT=$(HANDOFF_DIR)/hold/$$name.csv HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/5_4_eco.log" $(HANDOFF_LIBS) \
 	      $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/hold/$$name.log 2>&1 || status=1; \
 	    echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/hold/$$name.log)"; \
 	  done; \
