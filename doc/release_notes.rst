@@ -6,18 +6,69 @@
 vnle_trainer: Release Notes
 ==================================
 
-1. Work After Release 1.1
-=========================
+1. Release 1.2
+==============
 
-Main holds the release 1.2 work (power and area recovery), whose layout is
-run 10. It is not a release: ``signoff run`` fails on run 10's ``electrical``
-check, two pins over the 0.32 ns slew limit at SS. Against release 1.1 it
-cuts the power on the workload from 88.62 to 41.58 mW, the standard cells and
-taps from 11,860.4 to 10,074.1 um2 and the die from 25,054 to 21,683 um2. The
-hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
-``vnle_trainer_func_FF.lib``, beside new models of mode shift and an SDF at
-each corner. The README and the run record of run 10 give the figures and
-what is open.
+Release 1.2 is the layout of run 12, built at 8 threads by ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder. The run
+started at commit 6e327d1 and went on from the ECO stage at commit a9eb01a,
+which changes no input of an earlier stage. ``signoff run`` gives SIGNOFF PASS
+with nothing pending, every one of the project's own scripts in ``make
+measure``, ``make scan-flush`` and ``make xprop`` passes on that build, and
+``make handoff`` reads back every view. Its figures are in the README's target
+table and in the run record of run 12. The function of every port, the locked
+bench and every target of release 1.1 are unchanged.
+
+1.1 Changes Since Release 1.1
+-----------------------------
+
+The changes below are listed with the check that they close.
+
+==============================================  ==============================
+Change                                          Check
+==============================================  ==============================
+A kit clock gate on each of the twenty macro    power on the workload 41.58
+clock pins, enabled by its port, inside the     mW, was 88.62 mW (target 60);
+pin's offset branch; SE held by scan_en         clock gates in ``make
+                                                measure``
+Flat design mapped with the flow's area         standard cells and taps
+script and the kit's xp and x1p cells           10,074.1 um2, was 11,860.4
+                                                (target 10,700)
+Core 118.422 x 177.66 um, regions, pins and     die 21,683 um2, was 25,054
+grid derived again                              (target 23,000); outline in
+                                                ``make measure``
+Far leaf sinks get a copy of their driver       clock pin slew 44.5 ps at TT,
+                                                was 57.8 ps (target 54)
+K5 launch buffers kept LVT at the tree stage    K5 -16.1 ps (SS) and -16.6 ps
+                                                (FF) against -20
+Clock report gives the latest register          clk_sol latest 349.8 ps at SS
+arrival beside the mean                         (limit 350)
+ECO stage repairs maximum slew on the           sign-off ``electrical``
+estimate, then again on the extracted result
+Liberty models of mode shift and SDF at SS      read-backs in ``make handoff``
+and FF in the hand-off
+Power split by group and idle power             ``make power-split``
+==============================================  ==============================
+
+The hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
+``vnle_trainer_func_FF.lib``.
+
+1.2 Known Limitations
+---------------------
+
+- The regfile macros have typical-only timing views and empty layouts, so the
+  figures that rest on them are estimates (the integration notes list them).
+- No chip-level timing or ATPG is delivered.
+- Thin margins: setup +4.2 ps at SS, latest clk_sol register 349.8 ps against
+  350, hold +7.7 ps at FF, SLVT share 24.53% against 25%, and the own
+  utilization count 51.2% against 51%.
+- Hold buffers are fewer than in release 1.1 (4,316 against 5,617), but as
+  HB4xp67 delay cells they take more area (4.37% against 3.45%).
+- The size is 1.6 times the planned 51,000 cells, mostly in the solver.
+- ``make ci`` takes about 22 minutes against an aim of 20.
+- ``make hold-table`` fails its cross-check against the flow logs (4,316
+  hold buffers against 4,177 logged), because the repair's log line counts
+  only its last pass (specification, section 14).
 
 2. Release 1.1
 ==============

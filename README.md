@@ -9,43 +9,33 @@ the equalizer. The 384-bit sample bus passes through with a fixed latency of 5 c
 request/acknowledge port on clk_reg (100 MHz) sets stride, phase, seed and loading. Ten kit
 register-file macros hold the window history (2) and the correlation banks (8).
 
-![Routed layout of run 08, signal metals M2 to M7](runs/run08/layout.png)
+![Routed layout of run 12, signal metals M2 to M7](runs/run12/layout.png)
 
-**Release 1.1** is the layout of run 08. It was built by `make` in a fresh clone of main with an
-empty build folder: `make route` at commit 23f9fd6, then `make signoff SIGNOFF_ARGS=--record` at
-commit 57d4246, whose two commits since change no input of a flow stage, so the content-hash stamps
-kept synthesis to routing. A fresh clone of the commit that records run 08 computes the same
-seven stage hashes as run 08's build folder; the databases were not built again from it
-(runs/run08_trim.rst; release notes in doc/release_notes.rst).
-`signoff run` gives **SIGNOFF PASS** on run 08, with 28 checks passed and nothing pending, and
-every one of the project's own scripts in `make measure`, `make scan-flush` and `make xprop`
-passes on the same build, so `make signoff` exits without error. Release 1.0 (run 07, commit
-21b35d9) passed sign-off too, but missed three scheduled offsets at SS and the outline script's
-utilization bound (runs/run07_closing.rst).
+**Release 1.2** is the layout of run 12 (runs/run12_release12.rst). It was built at 8 threads by
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of main with an empty build folder, started at
+commit 6e327d1. Once routing was done, the clone was brought to commit a9eb01a, which adds the ECO
+stage's slew round and changes no input of an earlier stage, and `make signoff` went on from the ECO
+stage. The databases of synthesis to routing are byte for byte those of run 10.
+`signoff run` gives **SIGNOFF PASS** on run 12, with 28 checks passed and nothing pending, and every
+one of the project's own scripts in `make measure`, `make scan-flush` and `make xprop` passes on
+the same build, so `make signoff` exits without error. `make handoff` on run 12 wrote every view
+and all 30 steps and read-backs passed, the Liberty models of mode shift and the SDF at SS and FF
+among them.
 
-Main is newer than release 1.1 and is not signed off. It holds the release 1.2 work: a clock gate
-on each of the twenty macro clock pins inside its offset branch, the flat design mapped with the
-flow's area script and the kit's small xp and x1p cells, an outline derived again for the smaller
-cells, a tree stage that copies far leaf drivers and keeps the K5 launch buffers LVT, an ECO stage
-that repairs maximum slew, the shift-mode Liberty models and SDF in `make handoff`, and the power
-split, clock gate check, latest-arrival limit and area table scripts. Its layout is run 10
-(runs/run10_release12.rst), built by `make signoff` in fresh clones of main with empty build folders
-from commit d7fff92 to commit 220346b. On run 10, `signoff run` gives **SIGNOFF FAIL**: 27 checks
-pass and `electrical` fails on two pins over the 0.32 ns slew limit at SS (`u_capture.hist_wen[0]`
-SI at 0.329 ns and `wire19504/Y` at 0.327 ns), so release 1.2 is not signed off. Every script of
-`make measure` passes on run 10 (runs/run10/measure.txt), as do `make scan-flush` and `make xprop`,
-so `make signoff` fails there on the sign-off run alone. `make handoff` on run 10 wrote every view,
-the new Liberty models of mode shift and the SDF at SS and FF among them, and all 30 steps and
-read-backs passed; their damaged cases, and those of the pin order, offset table, hold buffer, clock
-gate and clock report scripts, each failed on every fault. Release 1.1 stays
-buildable from commit 57d4246 (`git checkout 57d4246`, then `make signoff`).
+Release 1.1 (run 08, runs/run08_trim.rst) stays buildable from commit 57d4246 (`git checkout
+57d4246`, then `make signoff`). Release 1.2 changes the function of no port and keeps the locked
+bench and every target of the specification. Its changes are a clock gate on each of the twenty
+macro clock pins inside its offset branch, the flat design mapped with the flow's area script and
+the kit's small xp and x1p cells, an outline derived again for the smaller cells, a tree stage that
+copies far leaf drivers and keeps the K5 launch buffers LVT, an ECO stage that repairs maximum slew
+on the estimate and again on the extracted result, the shift-mode Liberty models and SDF in
+`make handoff`, and the power split, clock gate check, latest-arrival limit and area table
+scripts (doc/release_notes.rst).
 
-![Routed layout of run 10, signal metals M2 to M7](runs/run10/layout.png)
+Release 1.2 is compared with release 1.1 below. Every figure is from `signoff run` on the extracted
+layout of its run or from the project's scripts on its final database with that run's parasitics.
 
-Run 10 is compared with release 1.1 below. Every run 10 figure is from `signoff run` on its
-extracted layout or from the project's scripts on its final database with that run's parasitics.
-
-| Figure | Release 1.1 (run 08) | Run 10 | Source |
+| Figure | Release 1.1 (run 08) | Release 1.2 (run 12) | Source |
 |---|---|---|---|
 | Cells after synthesis | 82,214 (10,413 um2) | 83,487 (8,224 um2) | sign-off `size`; `make unit-cells` |
 | Standard cells and taps, final layout | 11,860.4 um2 | 10,074.1 um2 (-15.1%, target 10,700) | `make measure` (outline) |
@@ -62,67 +52,75 @@ extracted layout or from the project's scripts on its final database with that r
 
 ## Targets and results
 
-Every figure below is from run 08: `signoff run` on its extracted layout, or the project's own
+Every figure below is from run 12: `signoff run` on its extracted layout, or the project's own
 scripts in `make measure` on its final database with the parasitics of that sign-off run.
 
-| Target | Specification | Run 08 | Source |
+| Target | Specification | Run 12 | Source |
 |---|---|---|---|
 | Training budget, last window to `tap_strobe` | at most 2,688 clk_sol cycles | 2,624 on the RTL; 2,624 (2,625 in late-start runs) on the final netlist | bench `training_cycles`; sign-off `gatesim` logs |
 | Solve, start to done | 600 cycles planned | 556 | `make model` |
 | Pass-through latency | exactly 5 clk_rx cycles | 5 in every cycle of every run | bench, always-on check |
-| Size | about 51,000 cells (bar: 102,000) | 82,214 after synthesis, 87,572 placed; 75,656 without buffers and ties | sign-off `size` |
-| Setup, 900 MHz and 777.6 MHz | slack at least 0 | +18.8 ps at SS (func); TT +299.1 ps, FF +429.0 ps; shift +397.3 ps at SS | sign-off `slack` |
-| Hold at SS and FF | slack at least 0 | +6.2 ps at FF (func and shift), +19.4 ps at SS | sign-off `slack` |
-| Insertion delay per domain | at most 350 ps | SS: 306.0 (clk_sol), 176.3 (clk_rx), 74.2 (clk_reg) ps; FF: 198.6, 121.3, 47.9 ps | `make measure` |
-| Skew outside the offsets | at most 80 ps | SS: 54.1, 44.5, 3.7 ps; FF: 51.2, 43.9, 3.4 ps; sign-off skew 55.1 ps | `make measure`; sign-off `clocks` |
-| Clock pin slew | at most 60 ps at TT | 57.8 ps (`g_lane[14].u_lane.held_b[4]`) | sign-off `clocks` |
-| Offsets K1 to K5 | within 15 ps of plan at every corner | all 20 macro pins and K5 inside at SS and FF in both modes; largest error 8.5 ps (bank 2 `rclk` at FF, -41.5 ps against -50); K5 -14.2 ps (SS) and -19.1 ps (FF) | `make measure`; offset table in the specification's layout results |
-| Hold buffers | under 8% of cell area | 3.45% (5,617 buffers), 29.1% of them on clk_rx input paths | `make measure` (`scripts/hold_buffers.tcl`) |
-| SLVT share | at most 25% of cells | 8.30% of logic cells | `make measure` |
-| Outline | 1.5:1 at 53% utilization, die at most 25,200 um2 | 127.44 x 191.16 um core, aspect 1.500, die 25,054 um2; 51.6% of the core less macros, 54.3% by sign-off's count (cells, taps and macros over the core) | `make measure`; sign-off `goals` |
-| Static IR drop | at most 3% per rail | 1.19% (8.3 mV, VDD at a clock leaf buffer beside the west bank column); VSS 0.90% | sign-off `ir` |
-| DRC | no class of error beyond a stock block's | no rule failure (37,698 markers in the stock classes) | sign-off `drc` |
-| Routing | no marker, nothing above M7 | 0 router markers, 506,613 um of signal wire | sign-off `routing` |
+| Size | about 51,000 cells (bar: 102,000) | 83,487 after synthesis, 91,834 placed; 79,972 without buffers and ties | sign-off `size` |
+| Standard-cell area of the final layout | at most 10,700 um2 (release 1.2) | 10,074.1 um2 of cells and taps | `make measure` (outline) |
+| Power on the workload | at most 60 mW (release 1.2) | 41.58 mW; 26.92 mW with no burst | sign-off `power`; `make power-idle` |
+| Setup, 900 MHz and 777.6 MHz | slack at least 0 | +4.2 ps at SS (func); TT +310.8 ps, FF +443.1 ps; shift +413.6 ps at SS | sign-off `slack` |
+| Hold at SS and FF | slack at least 0 | +7.7 ps at FF (func and shift), +31.7 ps at SS | sign-off `slack` |
+| Insertion delay per domain | at most 350 ps, mean and latest register | mean and latest, SS: 326.0 and 349.8 (clk_sol), 176.9 and 191.0 (clk_rx), 74.5 and 77.0 (clk_reg) ps; FF: 215.3 and 233.2, 118.5 and 132.6, 48.4 and 50.8 ps | `make measure` |
+| Skew outside the offsets | at most 80 ps | SS: 58.8, 31.5, 4.9 ps; FF: 44.2, 28.9, 4.9 ps; sign-off skew 58.8 ps | `make measure`; sign-off `clocks` |
+| Clock pin slew | at most 60 ps at TT (release 1.2: at most 54) | 44.5 ps (`g_lane[7].u_lane.product[15]`) | sign-off `clocks` |
+| Offsets K1 to K5 | within 15 ps of plan at every corner | all 20 macro pins and K5 inside at SS and FF in both modes; largest error 9.0 ps (bank 0 `wclk` at FF, -49.0 ps against -40); K5 -16.1 ps (SS) and -16.6 ps (FF) against -20 | `make measure`; offset table in the specification's layout results |
+| Hold buffers | under 8% of cell area | 4.37% (4,316 HB4xp67 buffers), 8.9% of them on clk_rx input paths | `make measure` (`scripts/hold_buffers.tcl`) |
+| SLVT share | at most 25% of cells | 24.53% of logic cells | `make measure` |
+| Outline | 1.5:1 at 53% utilization, die at most 23,000 um2 (release 1.2) | 118.422 x 177.66 um core, aspect 1.500, die 21,683 um2; 51.2% of the core less macros, 54.4% by sign-off's count (cells, taps and macros over the core) | `make measure`; sign-off `goals` |
+| Static IR drop | at most 3% per rail | 0.77% (5.4 mV, VSS at clock buffer `clkbuf_3_0_0_clk_rx`); VDD 0.68% | sign-off `ir` |
+| DRC | no class of error beyond a stock block's | no rule failure (34,176 markers in the stock classes) | sign-off `drc` |
+| Routing | no marker, nothing above M7 | 0 router markers, 491,658 um of signal wire | sign-off `routing` |
 | Scan chains | under 500 flip-flops, one domain each | 24 chains of 200 to 423; a pattern flushes through all 24, and a cut copy fails in the cut chain alone | `make scan-flush` |
 | No control output unknown after reset | four-state simulation | passes on the RTL, and fails as it must without reset | `make xprop` |
 | Mutants, coverage | at least 85% of mutants, 70% in control logic; 90% of lines and branches | 27 of 30 (90%) and 17 of 20 in control (85%); lines 97.4%, branches 95.2% | sign-off `mutants`, `coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off, run 08 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, nothing pending | sign-off, run 12 |
 
 ## What is closed and what is open
 
-Closed in run 08, each by the check named: register correspondence between RTL and netlist
-(`rtl`), the power grid's drop and rules (`ir` 1.19%, `drc`), setup and hold (`slack`), clock pin
-slew and port skew (`clocks`), the scan port buffers (`electrical`), the scheduled offsets at both
-corners (`make measure`, after the ECO stage's trim on the extracted parasitics) and the outline
-(`make measure`, `goals`). The specification, interface specification and reference model (`doc/`,
-`model/`), the RTL (`rtl/`), the bench and unit benches (`tb/`, `tests/`), constraints for modes
-`func` and `shift` (`constraints/`), the flow from synthesis to GDS with floorplan, power grid,
-scan, the project's clock tree and its offsets, routing and the ECO stage (`flow/`), and the
-hand-off views (`make handoff`) are in this release. On run 08, `make handoff` wrote every view
-and each read-back passed; the netlist, SPEF and SDC repeat sign-off's worst slack at both corners
-in both modes. The hand-off SDC is written for each mode and corner, because one SDC for both
-corners named a reference pin 0.36 ps off the FF mean and moved an input path's hold by 0.5 ps
-(runs/run08_trim.rst).
+Closed in run 12, each by the check named: register correspondence between RTL and netlist
+(`rtl`), the power grid's drop and rules (`ir` 0.77%, `drc`), setup and hold (`slack`), maximum
+slew and capacitance (`electrical`), clock pin slew and port skew (`clocks`), the scheduled
+offsets at both corners and the latest register arrival of each domain (`make measure`, after the
+ECO stage's trim on the extracted parasitics), the clock gate of each macro clock pin (`make
+measure`) and the outline (`make measure`, `goals`). The specification, interface specification
+and reference model (`doc/`, `model/`), the RTL (`rtl/`), the bench and unit benches (`tb/`,
+`tests/`), constraints for modes `func` and `shift` (`constraints/`), the flow from synthesis to
+GDS with floorplan, power grid, scan, the project's clock tree and its offsets, routing and the ECO
+stage (`flow/`), and the hand-off views (`make handoff`) are in this release. On run 12, `make
+handoff` wrote every view and each read-back passed; the netlist, SPEF, SDF and SDC repeat
+sign-off's worst slack at both corners in both modes, and the Liberty models of both modes are
+read back against them. The hand-off SDC is written for each mode and corner, because one SDC for
+both corners named a reference pin 0.36 ps off the FF mean and moved an input path's hold by 0.5
+ps (runs/run08_trim.rst).
 
 Open and weak:
 
-- Release 1.2 is not signed off. Run 10 fails sign-off's `electrical` check on two pins at SS
-  (0.329 ns and 0.327 ns against 0.32 ns). The ECO stage's slew repair (20% margin on the flow's
-  estimate) cleared 33 of the first final database's 35 misses; the extraction reads these two
-  above the estimate. A rerun with a 40% margin rewired 2,033 nets and ended with setup -11.8 ps,
-  hold -8.6 ps and 5 pins still over, so it was stopped. The ECO stage needs a repair that judges slew on the
-  extracted parasitics.
-- Thin margins on run 10: latest clk_sol flip-flop at 349.8 ps against 350 (the mean is 326.0 ps,
-  20 ps above run 08), setup +4.2 ps at SS, SLVT share 24.53% against 25%, and the own utilization
-  count 51.2% against 51%, because the core was sized from an estimate before the tree stage.
+- Thin margins on run 12: latest clk_sol flip-flop at 349.8 ps against 350 (the mean is 326.0 ps,
+  20 ps above run 08), setup +4.2 ps at SS, hold +7.7 ps at FF, SLVT share 24.53% against 25%,
+  and the own utilization count 51.2% against 51%, because the core was sized from an estimate
+  before the tree stage.
 - The xp and x1p cells, which the platform bars to ease congestion, raised detailed routing's first
-  pass from 25,746 to 31,246 violations (it ended with none) and made the slew misses above.
+  pass from 25,746 to 31,246 violations (it ended with none), and the ECO's `repair_design` took
+  an HB1xp67 delay cell as a repeater (design review R4-6). The ECO's slew round resizes such a
+  driver on the extracted wires. It took 31 minutes in run 12 for one cell, most of it in detailed
+  routing of two nets, since the router passes over the whole block.
 - Hold buffers are fewer (4,316 against 5,617) but, as HB4xp67 delay cells, take more area (4.37%).
-- `make ci` took 28.6 minutes at commit 3318209 with run 10's detailed routing beside it at lower
-  priority, against an aim of 20; it was not timed on an idle machine in this work.
+- `make hold-table` fails its own cross-check on run 12: 4,316 instances named hold against 4,177
+  inserted by the flow logs. The repair's RSZ-0032 line gives the buffers of its last pass only, and
+  at global route its buffer count restarted once (134, then 5, in its table); the stage databases
+  hold 349 more hold buffers after global route than after the tree stage, against the 210 that the
+  log reports. The check is left as it is. The hold-buffer tables of the documents come from the
+  same script's output on run 12, in which every other figure passed.
+- `make ci` took 1,332 s (22.2 minutes) in the CI run of commit 6e327d1, against an aim of 20.
 - The idle power comes from the last 1 us of the locked workload, which holds four register reads.
 - The unit table of the specification (section 8.2) was made with release 1.1's settings; the cells
-  of run 10 by unit come from its flat netlist (`make unit-cells`).
+  of run 12 by unit come from its flat netlist (`make unit-cells`, run 10's netlist, which run 12
+  repeats).
 - flow/scan_stitch.tcl still takes only BUF cells as existing port buffers; the scan ports carry none
   when it runs, so this does not act.
 - Unchanged: chip-level timing and ATPG are not delivered; SINGULAR is not reachable from the ports
@@ -152,7 +150,8 @@ one, and the model and simulations beside it in the other.
 From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes at commit
 8ac080b with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
 used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. At commit
-3318209 (release 1.2 work) it took 28.6 minutes beside a full flow run. The parts of
+3318209 (release 1.2 work) it took 28.6 minutes beside a full flow run, and the CI run at the landing of
+commit 6e327d1 took 1,332 s (22.2 minutes). The parts of
 the 27.2-minute run took these times.
 
 | Part | Time |
@@ -173,7 +172,7 @@ The make targets are these.
 | `make xprop` | four-state Icarus simulation of the RTL: no control output unknown after reset, and a failure without reset |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, redone when their inputs' content changes; `eco` repairs timing on the extracted routed database and writes variant `eco`, from which `final` writes the final database and GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, redone when their inputs' content changes; `eco` repairs slew and timing on the extracted routed database, then slew again on its own extracted result, and writes variant `eco`, from which `final` writes the final database and GDS |
 | `make global-place` | the flow through global placement and scan stitching, and a legalized copy for the checks |
 | `make check-floorplan` | globally placed design against the floorplan and scan targets |
 | `make check-scan-ports` | every scan port behind exactly one buffer |
