@@ -28,6 +28,11 @@ time. Synthesis to routing took 1 hour 41 minutes, the ECO stage 70 minutes
 (its slew round 31, of which detailed routing of two nets was most), the
 final stage 7 minutes and the sign-off run 29 minutes.
 
+A fresh clone of commit 4a21771, which states this release in the README,
+computes the same seven stage hashes as run 12's build folder (``make`` of
+the final stage's hash stamp alone, in an empty build folder). The databases
+were not built again from that clone.
+
 2. Results
 ==========
 
@@ -72,8 +77,8 @@ clock-gates-bad clock-report-bad``) each failed on every fault, and
 HANDOFF_RUN_ID='run 12'`` wrote the offset, hold, pin, budget, scan and
 sign-off tables of the specification and the integration notes.
 
-4. Not Met or Not Run
-=====================
+4. Record, Not Met and Not Run
+==============================
 
 ``make hold-table`` fails its cross-check on run 12: 4,316 instances named
 hold against 4,177 counted by the flow logs. At global route the repair's
@@ -82,6 +87,10 @@ iteration 150), and RSZ-0032 reports only the last pass (210), while the
 stage's database gained 349 hold buffers. The other figures of that script
 passed, and its tables in the documents come from this run.
 
-A ``signoff run`` against the committed record of run 12 was started in the
-same build folder with its own output folder; its result is given in the
-README. Chip-level timing and ATPG were not run.
+A second ``signoff run`` on the same build, at commit 0d6e476 and with its
+own output folder, compared the figures with the committed record of run 12::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vnle_trainer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Chip-level timing and ATPG were not run.

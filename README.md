@@ -15,7 +15,11 @@ register-file macros hold the window history (2) and the correlation banks (8).
 `make signoff SIGNOFF_ARGS=--record` in a fresh clone of main with an empty build folder, started at
 commit 6e327d1. Once routing was done, the clone was brought to commit a9eb01a, which adds the ECO
 stage's slew round and changes no input of an earlier stage, and `make signoff` went on from the ECO
-stage. The databases of synthesis to routing are byte for byte those of run 10.
+stage. The databases of synthesis to routing are byte for byte those of run 10. A fresh clone of
+commit 4a21771, the first to state this release, computes the same seven stage hashes as run 12's
+build folder; the databases were not built again from it. A second `signoff run` on run 12's build, at commit
+0d6e476 and without `--record`, gave SIGNOFF PASS with 29 checks, its `record` check passing
+against the committed record of run 12 (`runs/signoff.csv`).
 `signoff run` gives **SIGNOFF PASS** on run 12, with 28 checks passed and nothing pending, and every
 one of the project's own scripts in `make measure`, `make scan-flush` and `make xprop` passes on
 the same build, so `make signoff` exits without error. `make handoff` on run 12 wrote every view
