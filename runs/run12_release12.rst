@@ -20,9 +20,10 @@ the final stage, sign-off and the project's scripts ran at a9eb01a.
 
 The databases of synthesis to routing are byte for byte those of run 10,
 which was built in stages in other clones (SHA-1 of ``2_floorplan.odb``,
-``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` equal). The ECO stage
-repeated run 11 line for line, and the final database and netlist of runs 11
-and 12 are equal; the GDS files differ only in their time stamps. Every
+``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` equal). The ECO stage's
+repair, placement, routing and result lines are those of run 11, and the
+final database and netlist of runs 11 and 12 are equal. Their GDS files
+differ only in the time stamps of the library and structure records. Every
 figure of the two sign-off reports is equal but the RTL simulation's run
 time. Synthesis to routing took 1 hour 41 minutes, the ECO stage 70 minutes
 (its slew round 31, of which detailed routing of two nets was most), the
