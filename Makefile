@@ -508,6 +508,13 @@ hold-buffers-bad:
 	  grep -q "FAIL.*$${case#*:}" $(HANDOFF_DIR)/bad/$$name.log || { echo "hold-buffers-bad: $$name missed '$${case#*:}'"; exit 1; }; \
 	  echo "hold-buffers-bad: $$name failed as it must"; \
 	done
+	if DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/SS.spef CORNER=slow HOLD_LOGS=tests/cases/hold_log_restart.log \
+	     $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/hold_log_restart.log 2>&1; then \
+	  echo "hold-buffers-bad: hold_log_restart passed"; exit 1; \
+	fi
+	grep -q "FAIL.*restarted its count" $(HANDOFF_DIR)/bad/hold_log_restart.log || \
+	  { echo "hold-buffers-bad: hold_log_restart missed the restart"; exit 1; }
+	echo "hold-buffers-bad: hold_log_restart failed as it must"
 
 # ----------------------------------------------------------------------
 # Result tables of the documents

@@ -2435,7 +2435,8 @@ The final database holds 139 more hold buffers than the flow logs count. The
 repair's RSZ-0032 line gives the buffers of its last pass only, and at run
 12's global route its count restarted once, so that stage's log reports 210
 while its database gained 349 (4,279 against 3,930 after the tree stage).
-``make hold-table`` therefore fails its cross-check of the two counts on run 12.
+``scripts/hold_buffers.tcl`` finds that restart in the repair's table, so
+``make hold-table`` fails on run 12 with that reason.
 
 14.3 Power
 ----------

@@ -81,12 +81,15 @@ sign-off tables of the specification and the integration notes.
 4. Record, Not Met and Not Run
 ==============================
 
-``make hold-table`` fails its cross-check on run 12: 4,316 instances named
-hold against 4,177 counted by the flow logs. At global route the repair's
+``make hold-table`` fails on run 12: 4,316 instances named hold against
+4,177 counted by the flow logs, which cannot count them. At global route the repair's
 buffer count restarted once in its table (134 at iteration 140, then 5 at
 iteration 150), and RSZ-0032 reports only the last pass (210), while the
-stage's database gained 349 hold buffers. The other figures of that script
-passed, and its tables in the documents come from this run.
+stage's database gained 349 hold buffers. ``scripts/hold_buffers.tcl`` now
+names that restart as the reason for its failure, and a damaged log
+(``tests/cases/hold_log_restart.log``) fails in ``make hold-buffers-bad``.
+With run 08's logs the two counts agree (5,617). The other figures of that
+script passed, and its tables in the documents come from this run.
 
 A second ``signoff run`` on the same build, at commit 0d6e476 and with its
 own output folder, compared the figures with the committed record of run 12::

@@ -147,18 +147,38 @@ if {$cells <= 0.0} {
 set share [expr {100.0 * $hold / $cells}]
 
 # The flow's logs count the buffers that repair_timing inserted
-# (RSZ-0032), which must equal the instances named hold.
+# (RSZ-0032), which must equal the instances named hold. RSZ-0032 counts
+# only the repair's last pass. A pass restarts the Buffers column of the
+# verbose table, and the log then cannot give the count (run 12's global
+# route: 210 logged, 349 inserted).
 set logged ""
+set restarts {}
 if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
   set logged 0
   foreach log $::env(HOLD_LOGS) {
     if {[catch {open $log} stream]} {
       fail "cannot read $log"
     }
-    foreach {- count} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} [read $stream]] {
+    set text [read $stream]
+    close $stream
+    foreach {- count} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} $text] {
       incr logged $count
     }
-    close $stream
+
+    foreach chunk [lrange [split [string map [list {RSZ-0032]} \x01] $text] \x01] 0 end-1] {
+      set start [string last {RSZ-0046]} $chunk]
+      if {$start < 0} {
+        continue
+      }
+      set table [string range $chunk $start end]
+      set previous 0
+      foreach {- inserted} [regexp -all -inline -line {^\s*(?:\d+|final)\s*\|\s*\d+\s*\|\s*(\d+)\s*\|} $table] {
+        if {$inserted < $previous} {
+          lappend restarts [file tail $log]
+        }
+        set previous $inserted
+      }
+    }
   }
 }
 
@@ -267,7 +287,10 @@ if {$share >= 8.0} {
 if {$slack < 0.0} {
   lappend failures [format "worst hold slack %.1f ps at %s, %d endpoints" $slack $endpoint $violations]
 }
-if {$logged ne "" && $logged != $buffers} {
+if {[llength $restarts]} {
+  lappend failures "the flow logs cannot count the hold buffers, since the repair restarted its count\
+    in [join [lsort -unique $restarts] {, }] ([llength $restarts] times) and RSZ-0032 gives its last pass"
+} elseif {$logged ne "" && $logged != $buffers} {
   lappend failures "$buffers instances named hold, but the flow logs count $logged inserted"
 }
 puts ""

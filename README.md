@@ -114,12 +114,13 @@ Open and weak:
   driver on the extracted wires. It took 31 minutes in run 12 for one cell, most of it in detailed
   routing of two nets, since the router passes over the whole block.
 - Hold buffers are fewer (4,316 against 5,617) but, as HB4xp67 delay cells, take more area (4.37%).
-- `make hold-table` fails its own cross-check on run 12: 4,316 instances named hold against 4,177
-  inserted by the flow logs. The repair's RSZ-0032 line gives the buffers of its last pass only, and
-  at global route its buffer count restarted once (134, then 5, in its table); the stage databases
-  hold 349 more hold buffers after global route than after the tree stage, against the 210 that the
-  log reports. The check is left as it is. The hold-buffer tables of the documents come from the
-  same script's output on run 12, in which every other figure passed.
+- `make hold-table` fails on run 12, because the flow logs cannot count its hold buffers. The
+  repair's RSZ-0032 line gives the buffers of its last pass only, and at global route its buffer
+  count restarted once (134, then 5, in its table): the log reports 210 where the stage's database
+  gained 349, and the logs give 4,177 against the 4,316 instances named hold. `scripts/hold_buffers.tcl`
+  now reports such a restart as the reason (damaged log in `make hold-buffers-bad`); with run 08's
+  logs the two counts agree (5,617). The hold-buffer tables of the documents come from the same
+  script's output on run 12, in which every other figure passed.
 - `make ci` took 1,332 s (22.2 minutes) in the CI run of commit 6e327d1, against an aim of 20.
 - The idle power comes from the last 1 us of the locked workload, which holds four register reads.
 - The unit table of the specification (section 8.2) was made with release 1.1's settings; the cells
