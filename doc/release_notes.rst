@@ -65,7 +65,7 @@ The hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
 - Hold buffers are fewer than in release 1.1 (4,316 against 5,617), but as
   HB4xp67 delay cells they take more area (4.37% against 3.45%).
 - The size is 1.6 times the planned 51,000 cells, mostly in the solver.
-- ``make ci`` takes about 22 minutes against an aim of 20.
+- ``make ci`` takes 20 to 22 minutes against an aim of 20.
 - ``make hold-table`` fails, because the flow logs cannot count the hold
   buffers of run 12 (4,316 against 4,177 logged): the repair's log line
   counts only its last pass, and at global route its count restarted once
