@@ -131,6 +131,40 @@ eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 # ======================================================================
+# Release 1.3: tap freeze ECO
+# ======================================================================
+# rtl/ and tb/ stay as released. The freeze patches are applied to a copy,
+# whose RTL is synthesized with the flow's settings as the reference of
+# the ECO's equivalence check.
+FREEZE_DIR     := $(CURDIR)/build/freeze
+FREEZE_SRC     := $(FREEZE_DIR)/src
+FREEZE_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+FREEZE_RTL      = $(sort $(wildcard $(FREEZE_SRC)/rtl/*.sv))
+FREEZE_RESULTS := $(FLOW_DIR)/results/asap7/vnle_trainer/freeze
+FREEZE_ORFS     = $(ORFS) FLOW_VARIANT=freeze RTL_FILES="$(FREEZE_RTL)"
+
+$(STAMPS)/freeze_sources.hash: FORCE
+	scripts/stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(FREEZE_PATCHES)
+
+$(FREEZE_SRC)/done: $(STAMPS)/freeze_sources.hash
+	rm -rf $(FREEZE_SRC)
+	mkdir -p $(FREEZE_SRC)
+	cp -r rtl tb $(FREEZE_SRC)/
+	for patch in $(FREEZE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FREEZE_SRC) < $$patch; done
+	touch $@
+
+$(STAMPS)/freeze_synth.hash: $(STAMPS)/freeze_sources.hash FORCE
+	scripts/stamp.sh $@ $< $(DESIGN_CONFIG) constraints/func.sdc
+
+$(STAMPS)/freeze_synth.done: $(STAMPS)/freeze_synth.hash $(FREEZE_SRC)/done
+	$(FREEZE_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+.PHONY: freeze-sources freeze-synth
+freeze-sources: $(FREEZE_SRC)/done
+freeze-synth:   $(STAMPS)/freeze_synth.done
+
+# ======================================================================
 # Global placement, floorplan and scan checks
 # ======================================================================
 # CI stops after global placement and scan stitching, and these checks and
