@@ -14,6 +14,10 @@ request/acknowledge register port. This document gives everything that is
 visible at the ports. The internal design is in the Multihull-VNLE Trainer
 Specification.
 
+Release 1.3 adds the tap freeze bit ``CONFIG.FREEZE`` and changes nothing else
+at the ports. Text that applies to release 1.3 alone says so, and everything
+else holds for both releases.
+
 1. Ports
 ========
 
@@ -100,6 +104,14 @@ the configuration has been loaded into the clk_rx domain (``STATUS``
 bit 0). Otherwise it is counted in ``DROPPED`` and ``ERRORS.DROPPED`` is set.
 A strobe during the capture of an accepted burst is dropped in the same way.
 ``rx_burst`` is ignored while the clk_rx domain is in reset.
+
+In release 1.3 a strobe that finds the configuration loaded into the clk_rx
+domain with FREEZE at 1 is ignored, whether the history is free or not. No
+window is written, ``CAPTURED`` and ``DROPPED`` do not count it,
+``ERRORS.DROPPED`` is not set, no training starts and no ``tap_strobe``
+follows from it. The pass-through latency stays 5 clk_rx cycles. A strobe that
+arrives before the configuration has been loaded is dropped and counted, as
+in release 1.2.
 
 3. Training
 ===========
@@ -192,7 +204,8 @@ ignore writes, and are still acknowledged.
 =======  ============  ======  ==============  ===============================================
 Address  Name          Access  Reset           Fields
 =======  ============  ======  ==============  ===============================================
-0x00     ``CONFIG``    RW      0x0000_0001     [1:0] STRIDE, [13:8] PHASE
+0x00     ``CONFIG``    RW      0x0000_0001     [1:0] STRIDE, [13:8] PHASE,
+                                               [16] FREEZE (release 1.3)
 0x04     ``SEED``      RW      0x0000_7FFF     [14:0] SEED
 0x08     ``LOADING``   RW      0x0000_0400     [21:0] LOADING
 0x0C     ``STATUS``    RO      0x0000_0000     [0] CONFIG_LOADED, [1] CAPTURING,
@@ -209,6 +222,13 @@ Address  Name          Access  Reset           Fields
 STRIDE is the number of clk_rx cycles between windows, 1 to 3. A value of 0
 behaves as 1 and reads back as 0. PHASE selects the centre sample of each
 window within its word.
+
+FREEZE holds the taps while bursts go on (section 4.5). It is read and
+write and resets to 0, so ``CONFIG`` still resets to 0x0000_0001 and software
+that never writes the bit sees the behaviour of release 1.2. A write of
+0xFFFF_FFFF to ``CONFIG`` reads back as 0x0001_3F03. Release 1.2 does not
+store bit 16: the written value is ignored, the bit reads 0, and the same
+write reads back as 0x0000_3F03.
 
 LOADING is added to every diagonal entry of the correlation matrix, in units
 of the correlation sums. Its minimum is 64: a write of a smaller value stores
@@ -258,6 +278,43 @@ The clk_rx domain loses its copy of the configuration in its own reset. The
 register block sends the whole configuration again when the clk_rx domain
 leaves reset, and bursts are dropped until it has arrived
 (``STATUS.CONFIG_LOADED`` = 0).
+
+4.5 Tap freeze (release 1.3)
+----------------------------
+
+With FREEZE at 1 in the clk_rx domain the block ignores every burst strobe
+(section 2.3), so ``tap_coef`` keeps the last taps and the equalizer keeps
+running on them. Like every field, FREEZE is taken at the burst strobe. A
+write that sets it applies from the first strobe after the configuration
+transfer of section 4.4 has reached the clk_rx domain. A burst accepted
+before that is captured and trained, and its taps are strobed.
+
+The history and the solver can hold two bursts at once, one being captured
+and one being solved. After ``STATUS.CONFIG_LOADED`` reads 1 following a
+write that sets FREEZE, at most two more ``tap_strobe`` pulses with new taps
+follow, and the last of them comes within 4 us of the acknowledge of that
+read. The longest case is a burst at STRIDE 3 accepted just before the
+transfer arrived. Its capture takes up to 0.99 us, and the training budget of
+section 3.4 (2.99 us) follows. At STRIDE 1 and 2 the burst can wait for the
+previous solve to end, but its capture and that wait together stay shorter
+than a capture at STRIDE 3.
+
+The bound does not hold across a clk_sol reset in that time. The reset aborts
+the running training, and a captured burst is trained after it, so its strobe
+can come later than 4 us. A clk_rx reset during a tap transfer can repeat the
+last strobe with the same taps, as in release 1.2 (section 5.1). Such a repeat
+carries no new taps and is not counted in the bound.
+
+A write that clears FREEZE takes effect at the first burst strobe after its
+transfer has reached the clk_rx domain. Strobes before that are still
+ignored.
+
+The resets act on FREEZE as follows. A clk_reg reset clears FREEZE, and the
+configuration that the reset sends carries the 0 to the clk_rx domain, which
+keeps ignoring strobes until it arrives. A clk_rx reset discards the clk_rx
+copy of the configuration. Until the configuration sent after that reset
+arrives, strobes are dropped and counted whatever the value of FREEZE, and
+from then on FREEZE applies again. A clk_sol reset does not change FREEZE.
 
 5. Resets
 =========
@@ -332,8 +389,13 @@ Case                                               Outcome
 Register write while a burst is captured           takes effect at the next accepted burst
 Register write while a configuration load is       the load completes with the earlier values, and
 in flight                                          one more load follows with the new values
-Burst strobe while the history is not free         dropped and counted
+Burst strobe while the history is not free         dropped and counted; ignored in release 1.3 with
+                                                   FREEZE at 1
 Burst strobe during training, history free         captured; trained after the running solve ends
+Burst strobe after a write that changes FREEZE     judged on the old or the new value; the order is
+and before ``STATUS.CONFIG_LOADED`` reads 1        free (release 1.3)
+Write that sets FREEZE while a burst is captured   the burst is trained and its taps are strobed
+or trained                                         (release 1.3, section 4.5)
 Two tap sets ready before the first is strobed     cannot occur: a solve takes longer than a transfer
 Read of a counter while it changes                 returns the old or the new value; the order is free
 Write of 1 to an ERRORS bit in the cycle it is     the bit stays set

@@ -19,6 +19,12 @@ Specification. This document gives the internal design.
 The block is one flat level, ``vnle_trainer``, in ASAP7 with 7.5-track RVT,
 LVT and SLVT cells and ten kit register-file macros.
 
+Release 1.3 adds the tap freeze bit ``CONFIG.FREEZE``, which lets software
+hold the taps of a port while its bursts go on. It is made as a functional ECO
+on the routed database of release 1.2, which gains three flip-flops and a
+few gates. Text that applies to release 1.3 alone says so, and everything else
+holds for both releases.
+
 1. Clocks, Resets and Modes
 ===========================
 
@@ -270,6 +276,33 @@ Two 16-bit counters, ``captured`` and ``dropped``, count accepted and dropped
 strobes. They wrap and are cleared by reset. A strobe that is sampled while
 the unit is in reset is neither accepted nor counted.
 
+In release 1.3 a registered strobe can also be ignored. The strobe is ignored
+when ``cfg_valid`` is set and the working-copy bit ``cfg_freeze`` is 1, in any
+state of the history, and an ignored strobe is neither accepted nor dropped.
+The outcome of a registered strobe in release 1.3 is listed below. Release 1.2
+behaves as the rows with ``cfg_freeze`` at 0.
+
+=============  ==============  =============  ==========
+``cfg_valid``  ``cfg_freeze``  State          Outcome
+=============  ==============  =============  ==========
+0              0 or 1          any            dropped
+1              0               FREE           accepted
+1              0               not FREE       dropped
+1              1               any            ignored
+=============  ==============  =============  ==========
+
+An ignored strobe leaves the ownership state, the window pipeline, the
+preamble reference and both counters as they are. No window is written,
+``full`` does not rise and no solve starts, so no tap strobe follows from it.
+The pass-through stages do not depend on the strobe and keep their latency of
+5 clk_rx cycles.
+
+A burst accepted before the load that sets ``cfg_freeze`` is captured and
+trained as usual. The history and the solver can hold two bursts at once, one
+captured and one in its solve (section 4.7), so two tap strobes can still
+follow a write that sets FREEZE. The bound that the host can rely on is given
+in the Interface Specification, section 4.5.
+
 3.5 Configuration load
 ----------------------
 
@@ -279,6 +312,11 @@ The working copy of STRIDE, PHASE, SEED and LOADING is loaded from
 after the synchronized ``cfg_req`` falls. A STRIDE field of 0 is stored as 1. The working copy has no reset,
 because it is used only once ``cfg_valid`` is set by the first load after
 reset. A strobe accepted in the cycle of a load uses the previous values.
+
+In release 1.3 the working copy also holds ``cfg_freeze``, loaded from
+``cfg_data[45]`` by the same load. A strobe in the cycle of a load is judged
+on the previous ``cfg_freeze``, so a load that sets the bit still lets that
+strobe be accepted, and a load that clears it still ignores that strobe.
 
 ``rx_ready`` is the reset level delayed by one register. It is low in reset
 and rises one edge after the reset ends. The register block sends the whole
@@ -312,6 +350,12 @@ enables, the counters, ``cfg_valid``, ``cfg_ack``, ``snap_ack`` and
 written stay in the history but are never handed to clk_sol. The pass-through
 stages, the synchronizers and the held registers (``loading_held``,
 ``snap_data``, the working copy) keep their contents.
+
+In release 1.3 ``cfg_freeze`` is part of the working copy and keeps its value
+through the reset. Because ``cfg_valid`` is cleared, a strobe after the reset
+is dropped and counted, as in release 1.2, even when ``cfg_freeze`` is 1. The
+configuration that the register block sends on the rise of ``rx_ready``
+restores ``cfg_valid`` and carries the current FREEZE.
 
 The unit needs its reset to be low for at least 16 clk_rx cycles (20.6 ns).
 Two round trips set this length:
@@ -927,7 +971,8 @@ is still acknowledged.
 =======  ============  ======  ============  =========================================  ===============
 Address  Name          Access  Reset         Fields                                     Source
 =======  ============  ======  ============  =========================================  ===============
-0x00     ``CONFIG``    RW      0x0000_0001   [1:0] STRIDE, [13:8] PHASE                 register
+0x00     ``CONFIG``    RW      0x0000_0001   [1:0] STRIDE, [13:8] PHASE,                register
+                                             [16] FREEZE (release 1.3)
 0x04     ``SEED``      RW      0x0000_7FFF   [14:0] SEED                                register
 0x08     ``LOADING``   RW      0x0000_0400   [21:0] LOADING                             register
 0x0C     ``STATUS``    RO      0x0000_0000   [0] CONFIG_LOADED, [1] CAPTURING,          see 6.1.5
@@ -941,6 +986,10 @@ Address  Name          Access  Reset         Fields                             
 STRIDE is stored as written, so 0 reads back as 0, and clk_rx treats it as 1.
 A LOADING write below 64 stores 64. Writes to the read-only registers are
 ignored.
+
+FREEZE is the register ``freeze`` of release 1.3. It has a synchronous reset
+to 0, so the reset value of ``CONFIG`` is unchanged. Release 1.2 does not
+store bit 16 of ``CONFIG``: a written 1 is ignored and the bit reads 0.
 
 6.1.3 Port timing
 ~~~~~~~~~~~~~~~~~
@@ -968,17 +1017,23 @@ through the reset is performed at the first edge that samples ``rst_n`` high.
 6.1.4 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shadow ``cfg_data`` carries the four configuration fields to the clk_rx
-domain. Its layout is given below.
+The shadow ``cfg_data`` carries the configuration fields to the clk_rx
+domain. It is 45 bits wide in release 1.2 and 46 bits wide in release 1.3.
+Its layout is given below.
 
-==========  ========
+==========  ==========================
 Bits        Field
-==========  ========
+==========  ==========================
 [1:0]       STRIDE
 [7:2]       PHASE
 [22:8]      SEED
 [44:23]     LOADING
-==========  ========
+[45]        FREEZE (release 1.3)
+==========  ==========================
+
+Bit 45 has no reset and loads with the other shadow bits. It crosses to
+clk_rx as part of the held shadow, qualified by the synchronized ``cfg_req``
+like the rest of the working copy.
 
 A load is queued by a rising edge of the synchronized ``rx_ready``, by a write
 to ``CONFIG``, ``SEED`` or ``LOADING``, and by the clk_reg reset itself. A
@@ -1160,7 +1215,9 @@ Reset          Effect
 =============  ===================================================================
 ``rst_reg_n``  Registers return to their reset values and one configuration load
                is queued. The shadow keeps its value until that load. Snapshot
-               copies and error bits return to 0.
+               copies and error bits return to 0. In release 1.3 FREEZE
+               returns to 0 and the queued load carries the 0 to clk_rx. A
+               frozen working copy ignores strobes until that load arrives.
 ``rst_rx_n``   ``rx_ready`` falls, so the clk_rx copy reads 0, and its rise
                queues a configuration load. ``tap_strobe`` and ``tap_ack`` fall
                and a waiting tap request is answered again after the reset.
@@ -2102,6 +2159,11 @@ clk_reg. Flip-flops are swapped for SDFH cells after the floorplan and
 stitched by placement after global placement. Chains hold 200 to 423
 flip-flops (run 07). ``scan_en`` opens every clock gate and ``test_mode`` bypasses the
 reset synchronizers.
+
+Release 1.3 adds three scan flip-flops, ``freeze`` and ``cfg_data[45]`` in
+clk_reg and ``cfg_freeze`` in clk_rx. The ECO splices each into a chain of its
+own domain and writes the chain report of the new netlist, and the scan flush
+of release 1.3 reads that report.
 
 13. Testbench
 =============
