@@ -2188,6 +2188,15 @@ as generated: ``preambles.hex`` with the 384-bit words of each preamble from
 the word before the burst word, ``cases.hex`` with the configuration and the
 expected taps of each case, and ``cases.svh`` with the case names.
 
+The model also holds the register block and the clk_rx working copy at the
+level of register writes, configuration loads and burst strobes, for release
+1.2 and release 1.3. It gives the register values, the shadow word and the
+outcome of each strobe (section 3.4), with the freedom of the history given
+by the caller. ``python3 model/vnle_model.py --check-freeze`` runs nine cases
+of FREEZE and its resets against the results of each release, and fails at
+the first difference. The model of release 1.2 fails six of them against the
+results of release 1.3 (``--release 1.2 --expect 1.3``).
+
 The preambles are listed below. The received signal is the NRZ preamble PRBS
 of the stated seed through a channel with one pre-cursor and three
 post-cursors, a quadratic term and Gaussian noise, rounded and clipped to 6
