@@ -160,9 +160,29 @@ $(STAMPS)/freeze_synth.done: $(STAMPS)/freeze_synth.hash $(FREEZE_SRC)/done
 	$(FREEZE_ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
-.PHONY: freeze-sources freeze-synth
+# The ECO starts from release 1.2's final database and chain report and
+# writes variant freeze, which the flow's final stage then completes.
+FREEZE_INPUTS := flow/freeze_extract.tcl flow/freeze_edit.tcl flow/eco_util.tcl
+FREEZE_FLOW    = $(ORFS) FLOW_VARIANT=freeze
+
+$(STAMPS)/freeze.hash: $(STAMPS)/final.hash FORCE
+	scripts/stamp.sh $@ $< $(FREEZE_INPUTS)
+
+$(STAMPS)/freeze.done: $(STAMPS)/freeze.hash $(STAMPS)/final.done
+	rm -f $(FREEZE_RESULTS)/5_route.odb
+	$(FREEZE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/freeze_extract.tcl RUN_LOG_NAME_STEM=5_6_freeze_extract \
+	  FREEZE_EXTRACT_DB=../eco/6_final.odb FREEZE_EXTRACT_SDC=../eco/6_final.sdc FREEZE_EXTRACT_SPEF=5_6_freeze_start.spef
+	$(FREEZE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/freeze_edit.tcl RUN_LOG_NAME_STEM=5_6_freeze \
+	  FREEZE_SOURCE=../eco FREEZE_CHAINS=$(FLOW_DIR)/reports/asap7/vnle_trainer/base/scan_chains.txt
+	test -f $(FREEZE_RESULTS)/5_route.odb
+	$(FREEZE_FLOW) do-final
+	$(FREEZE_FLOW) do-gds
+	touch $@
+
+.PHONY: freeze-sources freeze-synth freeze
 freeze-sources: $(FREEZE_SRC)/done
 freeze-synth:   $(STAMPS)/freeze_synth.done
+freeze:         $(STAMPS)/freeze.done
 
 # ======================================================================
 # Global placement, floorplan and scan checks
@@ -238,8 +258,15 @@ SIGNOFF_CONFIG := signoff/vnle_trainer.toml
 SIGNOFF_CORES  ?= 8
 
 .PHONY: model units xprop scan-flush bench mutants coverage early ci
+# The freeze cases must fail when release 1.2's model is held to 1.3's results.
 model:
 	python3 model/solver.py --schedule
+	python3 model/vnle_model.py --check-freeze
+	mkdir -p build
+	if python3 model/vnle_model.py --check-freeze --release 1.2 --expect 1.3 > build/model_freeze_bad.log 2>&1; then \
+	  echo "model: release 1.2 passed release 1.3's freeze cases"; exit 1; \
+	fi
+	echo "model: release 1.2 fails release 1.3's freeze cases, as it must"
 
 units:
 	tests/solver/run.sh
