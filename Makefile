@@ -373,12 +373,24 @@ clock-gates-bad:
 
 # Everything from a clean checkout to GDS, the sign-off run, then the
 # project's scripts; every step runs even when an earlier one fails.
-signoff: final
+# Release 1.2 first, then the freeze ECO on its final database, each
+# with its own configuration, measurements, scan flush and four-state run.
+FREEZE_CONFIG      := signoff/vnle_trainer_freeze.toml
+FREEZE_SIGNOFF_OUT ?= build/signoff-freeze
+FREEZE_MEASURE_DIR ?= build/measure-freeze
+FREEZE_DB          := $(FREEZE_RESULTS)/6_final.odb
+
+signoff: final freeze freeze-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	signoff run $(FREEZE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(FREEZE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory measure FINAL_DB=$(FREEZE_DB) SIGNOFF_OUT=$(FREEZE_SIGNOFF_OUT) \
+	  MEASURE_DIR=$(FREEZE_MEASURE_DIR) || status=1; \
+	$(MAKE) --no-print-directory scan-flush-freeze || status=1; \
+	$(MAKE) --no-print-directory xprop-freeze || status=1; \
 	exit $$status
 
 # ======================================================================
