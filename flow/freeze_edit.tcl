@@ -92,8 +92,10 @@ proc new_cell {master name beside} {
   return $inst
 }
 
+# Net names end in _net, since SPEF readers take a node of a net named
+# like a cell for a pin of that cell.
 proc new_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
+  odb::dbNet_create [ord::get_db_block] ${name}_net
 }
 
 proc connect {inst pins} {
