@@ -377,7 +377,7 @@ HANDOFF_STA     := sta -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_LIBS    := LIBERTY_COPIES=$(HANDOFF_DIR)/liberty
 
 .PHONY: handoff handoff-bad pin-order pin-order-bad offset-table offset-table-bad hold-table \
-        hold-buffers-bad handoff-docs
+        hold-table-freeze hold-buffers-bad handoff-docs
 
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -514,41 +514,64 @@ offset-table-bad:
 	echo "offset-table-bad: every fault detected"
 
 # Hold buffers at both corners and in both modes. A session fails on
-# negative slack, but its summary row is written first.
+# negative slack, but its summary row is written first. The stage
+# databases give each repair's buffers, and the flow logs only a note,
+# since RSZ-0032 counts a repair's last pass.
+HOLD_DB     ?= $(FINAL_DB)
+HOLD_DIR    ?= $(HANDOFF_DIR)/hold
+HOLD_SPEF   ?= $(HANDOFF_SPEF)
+HOLD_STAGES ?= $(RESULTS)/4_1_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb \
+               $(FINAL_DB)
+HOLD_LOGS   ?= $(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/5_4_eco.log
+
 hold-table:
-	mkdir -p $(HANDOFF_DIR)/hold
+	mkdir -p $(HOLD_DIR)
 	status=0; \
 	for corner in SS:slow FF:fast; do \
 	  for mode in func shift; do \
 	    name=hold_$${corner#*:}_$$mode; \
-	    DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/$${corner%%:*}.spef CORNER=$${corner#*:} MODE=$$mode \
-	      OUT=$(HANDOFF_DIR)/hold/$$name.csv HOLD_LOGS="$(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/5_4_eco.log" $(HANDOFF_LIBS) \
-	      $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/hold/$$name.log 2>&1 || status=1; \
-	    echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/hold/$$name.log)"; \
+	    DB=$(HOLD_DB) SPEF=$(HOLD_SPEF)/$${corner%%:*}.spef CORNER=$${corner#*:} MODE=$$mode \
+	      OUT=$(HOLD_DIR)/$$name.csv HOLD_STAGES="$(HOLD_STAGES)" HOLD_LOGS="$(HOLD_LOGS)" $(HANDOFF_LIBS) \
+	      $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HOLD_DIR)/$$name.log 2>&1 || status=1; \
+	    echo "$$name: $$(tail -n 1 $(HOLD_DIR)/$$name.log)"; \
 	  done; \
 	done; \
 	exit $$status
 
+# The ECO's database, with release 1.2's stages ahead of its own and the
+# parasitics of its sign-off run
+FREEZE_SIGNOFF_OUT ?= build/signoff-freeze
+FREEZE_LOGS        := $(FLOW_DIR)/logs/asap7/vnle_trainer/freeze
+
+hold-table-freeze:
+	test -r $(FREEZE_RESULTS)/6_final.odb || { echo "hold-table-freeze: no ECO database $(FREEZE_RESULTS)/6_final.odb"; exit 1; }
+	$(MAKE) --no-print-directory hold-table HOLD_DB=$(FREEZE_RESULTS)/6_final.odb HOLD_DIR=$(HANDOFF_DIR)/hold-freeze \
+	  HOLD_SPEF=$(FREEZE_SIGNOFF_OUT)/parasitics HOLD_STAGES="$(HOLD_STAGES) $(FREEZE_RESULTS)/6_final.odb" \
+	  HOLD_LOGS="$(HOLD_LOGS) $(wildcard $(FREEZE_LOGS)/*.log)"
+
 # At SS, where the final database meets hold, the removed buffers must
-# fail hold and the oversized ones the area.
+# fail hold and the stage count, and the oversized ones the area. The
+# stage list cut short after global route no longer ends at the final
+# count, and a log whose repair restarted its count cannot stand in for
+# the stage databases.
 hold-buffers-bad:
 	mkdir -p $(HANDOFF_DIR)/bad
-	for case in hold_buffers_bad:'worst hold slack' hold_buffers_large:'hold buffers [0-9.]*% of the cell area'; do \
-	  name=$${case%%:*}; \
-	  if CASE=tests/cases/$$name.tcl DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/SS.spef CORNER=slow \
-	       $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/$$name.log 2>&1; then \
-	    echo "hold-buffers-bad: $$name passed"; exit 1; \
-	  fi; \
-	  grep -q "FAIL.*$${case#*:}" $(HANDOFF_DIR)/bad/$$name.log || { echo "hold-buffers-bad: $$name missed '$${case#*:}'"; exit 1; }; \
-	  echo "hold-buffers-bad: $$name failed as it must"; \
-	done
-	if DB=$(FINAL_DB) SPEF=$(HANDOFF_SPEF)/SS.spef CORNER=slow HOLD_LOGS=tests/cases/hold_log_restart.log \
-	     $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/hold_log_restart.log 2>&1; then \
-	  echo "hold-buffers-bad: hold_log_restart passed"; exit 1; \
-	fi
-	grep -q "FAIL.*restarted its count" $(HANDOFF_DIR)/bad/hold_log_restart.log || \
-	  { echo "hold-buffers-bad: hold_log_restart missed the restart"; exit 1; }
-	echo "hold-buffers-bad: hold_log_restart failed as it must"
+	expect() { local name=$$1 log=$(HANDOFF_DIR)/bad/$$1.log; shift; \
+	  if [ "$$(tail -n 1 $$log | cut -c1-4)" != FAIL ]; then echo "hold-buffers-bad: $$name passed"; return 1; fi; \
+	  for fault in "$$@"; do \
+	    grep -q "FAIL.*$$fault" $$log || { echo "hold-buffers-bad: $$name missed '$$fault'"; return 1; }; \
+	  done; echo "hold-buffers-bad: $$name failed as it must"; }; \
+	run() { local name=$$1; shift; \
+	  env DB=$(FINAL_DB) SPEF=$(HOLD_SPEF)/SS.spef CORNER=slow "$$@" \
+	    $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/$$name.log 2>&1 || true; }; \
+	run hold_buffers_bad CASE=tests/cases/hold_buffers_bad.tcl HOLD_STAGES="$(HOLD_STAGES)"; \
+	expect hold_buffers_bad 'worst hold slack' 'but the stage databases end at'; \
+	run hold_buffers_large CASE=tests/cases/hold_buffers_large.tcl HOLD_STAGES="$(HOLD_STAGES)"; \
+	expect hold_buffers_large 'hold buffers [0-9.]*% of the cell area'; \
+	run hold_stages_short HOLD_STAGES="$(wordlist 1,2,$(HOLD_STAGES))"; \
+	expect hold_stages_short 'but the stage databases end at [0-9]* (base/5_1_grt.odb)'; \
+	run hold_log_restart HOLD_LOGS=tests/cases/hold_log_restart.log; \
+	expect hold_log_restart 'restarted its count'
 
 # ----------------------------------------------------------------------
 # Result tables of the documents

@@ -69,6 +69,19 @@ if {[catch {read_db $::env(DB)} message]} {
   fail "cannot read $::env(DB): $message"
 }
 
+# repair_timing -hold names each buffer it inserts "hold" and a number
+# (RSZ-0032 in the flow log), and resizing keeps the name.
+proc hold_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set timed_names [hold_names [ord::get_db_block]]
+
 # A damaged copy for the test of this script
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   if {[catch {source $::env(CASE)} message]} {
@@ -120,10 +133,8 @@ set parasitics [load_parasitics]
 # ----------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------
-# repair_timing -hold names each buffer it inserts "hold" and a number
-# (RSZ-0032 in the flow log counts exactly these), and resizing keeps the
-# name. Fill and decap cells (LEF class CORE SPACER) and macros are not
-# counted in the cell area.
+# Fill and decap cells (LEF class CORE SPACER) and macros are not counted
+# in the cell area.
 set block    [ord::get_db_block]
 set micron   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set buffers  0
@@ -146,12 +157,53 @@ if {$cells <= 0.0} {
 }
 set share [expr {100.0 * $hold / $cells}]
 
+# ----------------------------------------------------------------------
+# Hold buffers by stage
+# ----------------------------------------------------------------------
+# Each stage database holds every hold buffer inserted up to that stage,
+# so the difference between two stages is what the later repair added.
+# The timed database must hold as many as the last stage.
+set stages {}
+if {[info exists ::env(HOLD_STAGES)] && $::env(HOLD_STAGES) ne ""} {
+  set previous {}
+  foreach path $::env(HOLD_STAGES) {
+    set label [file tail [file dirname $path]]/[file tail $path]
+    if {[file normalize $path] eq [file normalize $::env(DB)]} {
+      set names $timed_names
+    } else {
+      if {![file readable $path]} {
+        fail "cannot read the stage database $path"
+      }
+      set stage_db [odb::dbDatabase_create]
+      if {[catch {odb::read_db $stage_db $path} message]} {
+        fail "cannot read the stage database $path: $message"
+      }
+      set names [hold_names [[$stage_db getChip] getBlock]]
+      odb::dbDatabase_destroy $stage_db
+    }
+    set before [dict create]
+    foreach name $previous {
+      dict set before $name 1
+    }
+    set added 0
+    foreach name $names {
+      if {![dict exists $before $name]} {
+        incr added
+      }
+    }
+    set removed [expr {[llength $previous] - ([llength $names] - $added)}]
+    lappend stages [list $label [llength $names] $added $removed]
+    set previous $names
+  }
+}
+
 # The flow's logs count the buffers that repair_timing inserted
-# (RSZ-0032), which must equal the instances named hold. RSZ-0032 counts
-# only the repair's last pass. A pass restarts the Buffers column of the
-# verbose table, and the log then cannot give the count (run 12's global
-# route: 210 logged, 349 inserted).
+# (RSZ-0032), but only in the repair's last pass. A pass restarts the
+# Buffers column of the verbose table, and the log then undercounts (run
+# 12's global route: 210 logged, 349 inserted). With stage databases the
+# logs are a note, and without them they are the only second count.
 set logged ""
+set log_notes {}
 set restarts {}
 if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
   set logged 0
@@ -161,10 +213,13 @@ if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
     }
     set text [read $stream]
     close $stream
-    foreach {- count} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} $text] {
-      incr logged $count
+    set count 0
+    foreach {- inserted} [regexp -all -inline {RSZ-0032\] Inserted (\d+) hold buffers} $text] {
+      incr count $inserted
     }
+    incr logged $count
 
+    set restarted 0
     foreach chunk [lrange [split [string map [list {RSZ-0032]} \x01] $text] \x01] 0 end-1] {
       set start [string last {RSZ-0046]} $chunk]
       if {$start < 0} {
@@ -175,10 +230,12 @@ if {[info exists ::env(HOLD_LOGS)] && $::env(HOLD_LOGS) ne ""} {
       foreach {- inserted} [regexp -all -inline -line {^\s*(?:\d+|final)\s*\|\s*\d+\s*\|\s*(\d+)\s*\|} $table] {
         if {$inserted < $previous} {
           lappend restarts [file tail $log]
+          incr restarted
         }
         set previous $inserted
       }
     }
+    lappend log_notes [list [file tail $log] $count $restarted]
   }
 }
 
@@ -239,8 +296,11 @@ puts "Hold buffers of [file tail $::env(DB)], corner $corner, mode $mode"
 puts "Parasitics: $parasitics"
 puts ""
 puts [format "%-28s %12s" "hold buffers" $buffers]
+if {[llength $stages]} {
+  puts [format "%-28s %12s   (%s)" "in the last stage database" [lindex $stages end 1] [lindex $stages end 0]]
+}
 if {$logged ne ""} {
-  puts [format "%-28s %12s" "inserted, by the flow logs" $logged]
+  puts [format "%-28s %12s%s" "inserted, by the flow logs" $logged [expr {[llength $stages] ? "   (note only)" : ""}]]
 }
 puts [format "%-28s %12.2f um2" "hold-buffer area" $hold]
 puts [format "%-28s %12.2f um2" "standard-cell area" $cells]
@@ -259,6 +319,21 @@ dict for {name count} [lsort -stride 2 -index 0 $masters] {
   puts [format "  %-26s %12d" $name $count]
 }
 
+if {[llength $stages]} {
+  puts ""
+  puts [format "  %-26s %12s %8s %8s" "stage database" "hold buffers" "added" "removed"]
+  foreach stage $stages {
+    puts [format "  %-26s %12d %8d %8d" {*}$stage]
+  }
+}
+if {[llength $log_notes]} {
+  puts ""
+  puts [format "  %-26s %12s %8s" "flow log" "RSZ-0032" "restarts"]
+  foreach note $log_notes {
+    puts [format "  %-26s %12d %8d" {*}$note]
+  }
+}
+
 # ----------------------------------------------------------------------
 # Summary row
 # ----------------------------------------------------------------------
@@ -266,10 +341,11 @@ if {[info exists ::env(OUT)] && $::env(OUT) ne ""} {
   if {[catch {
     file mkdir [file dirname $::env(OUT)]
     set stream [open $::env(OUT) w]
-    puts $stream "corner,mode,buffers,logged,hold_um2,cell_um2,share_pct,worst_ps,endpoint,violations,macro_ps,macro_endpoint,clk_rx_inputs,clk_reg_inputs,scan_inputs"
+    puts $stream "corner,mode,buffers,logged,hold_um2,cell_um2,share_pct,worst_ps,endpoint,violations,macro_ps,macro_endpoint,clk_rx_inputs,clk_reg_inputs,scan_inputs,staged"
     puts $stream [join [list $corner $mode $buffers $logged [format %.2f $hold] [format %.2f $cells] [format %.3f $share] \
       [format %.2f $slack] $endpoint $violations [expr {$macro_slack eq "" ? "" : [format %.2f $macro_slack]}] \
-      $macro_endpoint [dict get $on_ports clk_rx] [dict get $on_ports clk_reg] [dict get $on_ports scan]] ,]
+      $macro_endpoint [dict get $on_ports clk_rx] [dict get $on_ports clk_reg] [dict get $on_ports scan] \
+      [expr {[llength $stages] ? [lindex $stages end 1] : ""}]] ,]
     close $stream
   } message]} {
     fail "cannot write $::env(OUT): $message"
@@ -287,7 +363,12 @@ if {$share >= 8.0} {
 if {$slack < 0.0} {
   lappend failures [format "worst hold slack %.1f ps at %s, %d endpoints" $slack $endpoint $violations]
 }
-if {[llength $restarts]} {
+if {[llength $stages]} {
+  set staged [lindex $stages end 1]
+  if {$staged != $buffers} {
+    lappend failures "$buffers instances named hold, but the stage databases end at $staged ([lindex $stages end 0])"
+  }
+} elseif {[llength $restarts]} {
   lappend failures "the flow logs cannot count the hold buffers, since the repair restarted its count\
     in [join [lsort -unique $restarts] {, }] ([llength $restarts] times) and RSZ-0032 gives its last pass"
 } elseif {$logged ne "" && $logged != $buffers} {
