@@ -237,7 +237,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/vnle_trainer.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: model units xprop scan-flush bench mutants coverage early ci
+.PHONY: model units xprop xprop-freeze scan-flush scan-flush-freeze bench mutants coverage early ci
 model:
 	python3 model/solver.py --schedule
 
@@ -249,11 +249,24 @@ units:
 
 # No control output unknown after reset, four-state (Icarus)
 xprop:
-	tests/xprop/run.sh
+	tests/xprop/run.sh rtl build/xprop
 
-# Pattern flush through every chain of the placed netlist, and a cut copy
+xprop-freeze: $(FREEZE_SRC)/done
+	tests/xprop/run.sh $(FREEZE_SRC)/rtl build/xprop-freeze
+
+# Pattern flush through every chain of the placed netlist, and a cut copy.
+# The ECO's copy is cut at a new flip-flop, in a chain that it spliced.
+FREEZE_SCAN_REPORT := $(FLOW_DIR)/reports/asap7/vnle_trainer/freeze/scan_chains.txt
+FREEZE_CUT_FLOP    ?= u_regs.freeze$$_SDFFE_PN0P_
+
 scan-flush: place
-	tests/scan/run.sh $(RESULTS) $(FLOW_DIR)/reports/asap7/vnle_trainer/base
+	tests/scan/run.sh $(RESULTS)/3_place.odb $(FLOW_DIR)/reports/asap7/vnle_trainer/base/scan_chains.txt build/scan
+
+scan-flush-freeze:
+	for file in $(FREEZE_RESULTS)/6_final.odb $(FREEZE_SCAN_REPORT); do \
+	  test -r $$file || { echo "scan-flush-freeze: no $$file, the ECO has not been run"; exit 1; }; \
+	done
+	tests/scan/run.sh $(FREEZE_RESULTS)/6_final.odb $(FREEZE_SCAN_REPORT) build/scan-freeze '$(FREEZE_CUT_FLOP)'
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
