@@ -237,7 +237,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/vnle_trainer.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: model units xprop xprop-freeze scan-flush scan-flush-freeze bench mutants coverage early ci
+.PHONY: model units xprop xprop-freeze scan-flush scan-flush-freeze bench bench-freeze mutants coverage early ci
 model:
 	python3 model/solver.py --schedule
 
@@ -271,6 +271,10 @@ scan-flush-freeze:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
 
+# The ECO's configuration on the patched RTL and bench
+bench-freeze: $(FREEZE_SRC)/done
+	signoff run signoff/vnle_trainer_freeze.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-freeze-bench
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants
 
@@ -282,13 +286,21 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_DB) --out build/signoff-early
 
 # CI pins its thread counts, so that its global placement repeats exactly.
-# It runs two jobs at a time: the flow up to global placement, which is
-# serial, in one, and the model and simulations beside it in the other,
-# then the checks on the placed database.
-CI_GOALS := global-place model xprop bench mutants coverage check-floorplan check-floorplan-bad \
-            check-scan-ports check-scan-ports-bad check-outline-bad early
+# Two makes run side by side. One runs the flow up to global placement,
+# which is serial and the longest, then the checks on its database two at
+# a time, the longest first. The other runs the model, the simulations and
+# the sign-off groups of both releases, one at a time.
+# A single make -j2 over both lists started the flow only after it had
+# passed once over every goal, that is after the bench and coverage runs.
+CI_FLOW   := global-place early check-floorplan check-floorplan-bad check-scan-ports check-scan-ports-bad \
+             check-outline-bad
+CI_BESIDE := model xprop xprop-freeze bench mutants coverage bench-freeze
 ci:
-	$(MAKE) -j2 --no-print-directory NUM_CORES=4 SIGNOFF_CORES=4 $(CI_GOALS)
+	status=0; \
+	$(MAKE) -j2 -k --no-print-directory NUM_CORES=4 SIGNOFF_CORES=4 $(CI_FLOW) & flow=$$!; \
+	$(MAKE) -j1 -k --no-print-directory NUM_CORES=4 SIGNOFF_CORES=4 $(CI_BESIDE) || status=1; \
+	wait $$flow || status=1; \
+	exit $$status
 
 # ======================================================================
 # Full sign-off and the project's own target scripts
