@@ -428,7 +428,6 @@ signoff: final freeze freeze-synth
 # the documents, naming the run in HANDOFF_RUN_ID.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_SPEF    ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_RUN_ID  ?=
 PYTHON_EXE      ?= python3
 FINAL_GDS       := $(ECO_RESULTS)/6_final.gds
@@ -436,50 +435,60 @@ FINAL_NETLIST   := $(ECO_RESULTS)/6_final.v
 FLOW_LOGS       := $(FLOW_DIR)/logs/asap7/vnle_trainer/base
 SCAN_REPORT     := $(FLOW_DIR)/reports/asap7/vnle_trainer/base/scan_chains.txt
 ECO_LOGS        := $(FLOW_DIR)/logs/asap7/vnle_trainer/eco
+
+# Release 1.3 is the freeze ECO's database, so the views and tables are
+# the ECO's, with its sign-off run, measurements and chain report.
+HANDOFF_DB      ?= $(FREEZE_DB)
+HANDOFF_GDS     ?= $(FREEZE_RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(FREEZE_RESULTS)/6_final.v
+HANDOFF_SIGNOFF ?= $(FREEZE_SIGNOFF_OUT)
+HANDOFF_MEASURE ?= $(FREEZE_MEASURE_DIR)
+HANDOFF_SCAN    ?= $(FREEZE_SCAN_REPORT)
+HANDOFF_SPEF    ?= $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_ROUTE   := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STA     := sta -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_LIBS    := LIBERTY_COPIES=$(HANDOFF_DIR)/liberty
 
 .PHONY: handoff handoff-bad pin-order pin-order-bad offset-table offset-table-bad hold-table \
-        hold-table-freeze hold-buffers-bad handoff-docs
+        hold-buffers-bad handoff-docs
 
 handoff:
 	mkdir -p $(HANDOFF_DIR)/logs
-	for file in $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef; do \
+	for file in $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef; do \
 	  test -r $$file || { echo "handoff: cannot read $$file"; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/vnle_trainer.gds
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/vnle_trainer.v
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/vnle_trainer.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/vnle_trainer.v
 	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/vnle_trainer_SS.spef
 	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF_DIR)/vnle_trainer_FF.spef
 	status=0; \
 	step() { local name=$$1; shift; "$$@" > $(HANDOFF_DIR)/logs/$$name.log 2>&1 || status=1; \
 	         echo "$$name: $$(tail -n 1 $(HANDOFF_DIR)/logs/$$name.log)"; }; \
-	step write_lef env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR) $(HANDOFF_ROUTE) scripts/handoff/write_lef.tcl; \
+	step write_lef env DB=$(HANDOFF_DB) OUT=$(HANDOFF_DIR) $(HANDOFF_ROUTE) scripts/handoff/write_lef.tcl; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    step write_sdc_$${mode}_$$corner env DB=$(FINAL_DB) MODE=$$mode CORNER=$$corner \
+	    step write_sdc_$${mode}_$$corner env DB=$(HANDOFF_DB) MODE=$$mode CORNER=$$corner \
 	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
 	      $(HANDOFF_ROUTE) scripts/handoff/write_sdc.tcl; \
 	  done; \
 	done; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    step write_model_$${mode}_$$corner env DB=$(FINAL_DB) MODE=$$mode CORNER=$$corner \
+	    step write_model_$${mode}_$$corner env DB=$(HANDOFF_DB) MODE=$$mode CORNER=$$corner \
 	      SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) \
 	      $(HANDOFF_ROUTE) scripts/handoff/write_model.tcl; \
 	  done; \
 	done; \
 	for corner in SS FF; do \
-	  step write_sdf_$$corner env DB=$(FINAL_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
+	  step write_sdf_$$corner env DB=$(HANDOFF_DB) CORNER=$$corner SPEF=$(HANDOFF_DIR)/vnle_trainer_$$corner.spef \
 	    OUT=$(HANDOFF_DIR) $(HANDOFF_LIBS) $(HANDOFF_ROUTE) scripts/handoff/write_sdf.tcl; \
 	done; \
-	step pin_order env DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl; \
-	step check_lef env DB=$(FINAL_DB) LEF=$(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl; \
+	step pin_order env DB=$(HANDOFF_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl; \
+	step check_lef env DB=$(HANDOFF_DB) LEF=$(HANDOFF_DIR)/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl; \
 	step check_gds $(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef; \
 	mkdir -p $(HANDOFF_DIR)/check; \
 	for mode in func shift; do \
-	  step signoff_slack_$$mode python3 scripts/handoff/signoff_slack.py $(SIGNOFF_OUT)/report.json $(FINAL_DB) $$mode \
+	  step signoff_slack_$$mode python3 scripts/handoff/signoff_slack.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DB) $$mode \
 	    $(HANDOFF_DIR)/check/reference_$$mode.csv; \
 	  for corner in SS FF; do \
 	    step check_netlist_$${mode}_$$corner env NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \
@@ -514,7 +523,7 @@ handoff-bad:
 	  for fault in "$$@"; do \
 	    grep -q "FAIL.*$$fault" $$log || { echo "handoff-bad: $$log missed '$$fault'"; return 1; }; \
 	  done; echo "handoff-bad: $$(basename $$log .log) failed on every fault"; }; \
-	DB=$(FINAL_DB) LEF=$$bad/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl > $$bad/check_lef.log 2>&1 || true; \
+	DB=$(HANDOFF_DB) LEF=$$bad/vnle_trainer.lef $(HANDOFF_ROUTE) scripts/handoff/check_lef.tcl > $$bad/check_lef.log 2>&1 || true; \
 	expect $$bad/check_lef.log 'size [0-9.]* x [0-9.]* um, the die is' 'scan_out\[7\] is missing' 'reg_ack has shapes'; \
 	$(PYTHON_EXE) scripts/handoff/check_gds.py $$bad/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef > $$bad/check_gds.log 2>&1 || true; \
 	expect $$bad/check_gds.log 'outline' 'pins without a label' 'instances of fakeregfile_32x46'; \
@@ -545,13 +554,13 @@ handoff-bad:
 # ----------------------------------------------------------------------
 pin-order:
 	mkdir -p $(HANDOFF_DIR)
-	DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 || \
+	DB=$(HANDOFF_DB) OUT=$(HANDOFF_DIR)/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 || \
 	  { grep FAIL $(HANDOFF_DIR)/pin_order.log; exit 1; }
 	tail -n 1 $(HANDOFF_DIR)/pin_order.log
 
 pin-order-bad:
 	mkdir -p $(HANDOFF_DIR)/bad
-	if CASE=tests/cases/pin_order_bad.tcl DB=$(FINAL_DB) OUT=$(HANDOFF_DIR)/bad/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl \
+	if CASE=tests/cases/pin_order_bad.tcl DB=$(HANDOFF_DB) OUT=$(HANDOFF_DIR)/bad/pins $(HANDOFF_ROUTE) scripts/pin_order.tcl \
 	     > $(HANDOFF_DIR)/bad/pin_order.log 2>&1; then \
 	  echo "pin-order-bad: the damaged pin order passed"; exit 1; \
 	fi
@@ -565,7 +574,7 @@ pin-order-bad:
 # ----------------------------------------------------------------------
 offset-table:
 	mkdir -p $(HANDOFF_DIR)/doc
-	python3 scripts/offset_table.py --measure $(MEASURE_DIR) --run "$(HANDOFF_RUN_ID)" --out $(HANDOFF_DIR)/doc/offsets.rst
+	python3 scripts/offset_table.py --measure $(HANDOFF_MEASURE) --run "$(HANDOFF_RUN_ID)" --out $(HANDOFF_DIR)/doc/offsets.rst
 
 offset-table-bad:
 	mkdir -p $(HANDOFF_DIR)
@@ -581,12 +590,14 @@ offset-table-bad:
 # negative slack, but its summary row is written first. The stage
 # databases give each repair's buffers, and the flow logs only a note,
 # since RSZ-0032 counts a repair's last pass.
-HOLD_DB     ?= $(FINAL_DB)
+HOLD_DB     ?= $(HANDOFF_DB)
 HOLD_DIR    ?= $(HANDOFF_DIR)/hold
 HOLD_SPEF   ?= $(HANDOFF_SPEF)
+FREEZE_LOGS := $(FLOW_DIR)/logs/asap7/vnle_trainer/freeze
 HOLD_STAGES ?= $(RESULTS)/4_1_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb \
-               $(FINAL_DB)
-HOLD_LOGS   ?= $(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/5_4_eco.log
+               $(FINAL_DB) $(filter-out $(FINAL_DB),$(HOLD_DB))
+HOLD_LOGS   ?= $(FLOW_LOGS)/4_1_cts.log $(FLOW_LOGS)/5_1_grt.log $(ECO_LOGS)/5_4_eco.log \
+               $(if $(filter $(FREEZE_DB),$(HOLD_DB)),$(FREEZE_LOGS)/5_6_freeze.log)
 
 hold-table:
 	mkdir -p $(HOLD_DIR)
@@ -602,17 +613,6 @@ hold-table:
 	done; \
 	exit $$status
 
-# The ECO's database, with release 1.2's stages ahead of its own and the
-# parasitics of its sign-off run
-FREEZE_SIGNOFF_OUT ?= build/signoff-freeze
-FREEZE_LOGS        := $(FLOW_DIR)/logs/asap7/vnle_trainer/freeze
-
-hold-table-freeze:
-	test -r $(FREEZE_RESULTS)/6_final.odb || { echo "hold-table-freeze: no ECO database $(FREEZE_RESULTS)/6_final.odb"; exit 1; }
-	$(MAKE) --no-print-directory hold-table HOLD_DB=$(FREEZE_RESULTS)/6_final.odb HOLD_DIR=$(HANDOFF_DIR)/hold-freeze \
-	  HOLD_SPEF=$(FREEZE_SIGNOFF_OUT)/parasitics HOLD_STAGES="$(HOLD_STAGES) $(FREEZE_RESULTS)/6_final.odb" \
-	  HOLD_LOGS="$(HOLD_LOGS) $(wildcard $(FREEZE_LOGS)/*.log)"
-
 # At SS, where the final database meets hold, the removed buffers must
 # fail hold and the stage count, and the oversized ones the area. The
 # stage list cut short after global route no longer ends at the final
@@ -626,7 +626,7 @@ hold-buffers-bad:
 	    grep -q "FAIL.*$$fault" $$log || { echo "hold-buffers-bad: $$name missed '$$fault'"; return 1; }; \
 	  done; echo "hold-buffers-bad: $$name failed as it must"; }; \
 	run() { local name=$$1; shift; \
-	  env DB=$(FINAL_DB) SPEF=$(HOLD_SPEF)/SS.spef CORNER=slow "$$@" \
+	  env DB=$(HANDOFF_DB) SPEF=$(HOLD_SPEF)/SS.spef CORNER=slow "$$@" \
 	    $(HANDOFF_ROUTE) scripts/hold_buffers.tcl > $(HANDOFF_DIR)/bad/$$name.log 2>&1 || true; }; \
 	run hold_buffers_bad CASE=tests/cases/hold_buffers_bad.tcl HOLD_STAGES="$(HOLD_STAGES)"; \
 	expect hold_buffers_bad 'worst hold slack' 'but the stage databases end at'; \
@@ -651,9 +651,9 @@ handoff-docs: offset-table
 	  --out $(HANDOFF_DIR)/doc/pins.rst
 	python3 scripts/handoff/doc_tables.py budgets --folder $(HANDOFF_DIR) --run "$(HANDOFF_RUN_ID)" \
 	  --out $(HANDOFF_DIR)/doc/budgets.rst
-	python3 scripts/handoff/doc_tables.py scan --report $(SCAN_REPORT) --run "$(HANDOFF_RUN_ID)" \
+	python3 scripts/handoff/doc_tables.py scan --report $(HANDOFF_SCAN) --run "$(HANDOFF_RUN_ID)" \
 	  --out $(HANDOFF_DIR)/doc/scan.rst
-	python3 scripts/handoff/doc_tables.py signoff --report $(SIGNOFF_OUT)/report.json --database $(FINAL_DB) \
+	python3 scripts/handoff/doc_tables.py signoff --report $(HANDOFF_SIGNOFF)/report.json --database $(HANDOFF_DB) \
 	  --run "$(HANDOFF_RUN_ID)" --out $(HANDOFF_DIR)/doc/signoff.rst
 	python3 scripts/handoff/doc_tables.py splice \
 	  $(foreach name,offsets hold pins budgets scan signoff,--fragment $(name)=$(HANDOFF_DIR)/doc/$(name).rst) \

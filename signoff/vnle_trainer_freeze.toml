@@ -134,3 +134,30 @@ what   = "unread_input"
 names  = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
           "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register (LOADING) has 22 bits, so write data bits 31 to 22 are ignored"
+
+# ----------------------------------------------------------------------
+# Frozen layout of release 1.2
+# ----------------------------------------------------------------------
+# Everything but the netlist is kept. The ECO adds cells and rewires
+# pins, and the three flip-flops of the freeze bit are new clock sinks.
+[frozen]
+start  = "build/flow/results/asap7/vnle_trainer/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.freeze$_SDFFE_PN0P_", "u_regs.cfg_data[45]$_DFFE_PP_", "u_capture.cfg_freeze$_DFFE_PP_"]
+reason = "the three flip-flops of the freeze bit are new sinks of the clk_reg and clk_rx register trees"
+
+# ----------------------------------------------------------------------
+# Size of the ECO
+# ----------------------------------------------------------------------
+# The patch maps to 15 cells. Hold repair may add a buffer on each of the
+# three new scan hops and up to ten on the edited function nets.
+[[goal]]
+figure = "cells_added"
+max    = 28
+
+# The trial on release 1.2's database rerouted 41 nets, the 34 that the
+# ECO edits and 7 neighbours taken up by the detailed router. The bound
+# leaves half as much again for the router's choice of neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max    = 62
