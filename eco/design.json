@@ -46,7 +46,8 @@
       "+test=reset_min",
       "+test=sweep_sol",
       "+test=sweep_rx",
-      "+test=sweep_reg"
+      "+test=sweep_reg",
+      "+test=freeze"
     ]
   },
   "spec": "doc/specification.rst",
