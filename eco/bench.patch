@@ -9,7 +9,7 @@
      reg_write(CONFIG, 32'h0000_2A00);
      reg_check(CONFIG, 32'h0000_2A00, "STRIDE 0 reads back 0");
      reg_write(SEED, 32'hFFFF_FFFF);
-@@ -1380,6 +1380,474 @@
+@@ -1380,6 +1380,476 @@
    endtask
  
    // ====================================================================
@@ -36,7 +36,8 @@
 +    return clock_edge;
 +  endfunction
 +
-+  // Reads STATUS until CONFIG_LOADED is 1; read_time is when the last read began
++  // Polls STATUS until CONFIG_LOADED reads 1, and gives the time at which
++  // that read began
 +  task automatic poll_loaded(output realtime read_time);
 +    logic [31:0] status;
 +    int          polls = 0;
@@ -65,8 +66,8 @@
 +    end
 +  endtask
 +
-+  // Burst on an idle trainer while frozen: watched over its capture and a
-+  // whole training
++  // Frozen burst on an idle trainer, watched over its capture and a whole
++  // training
 +  task automatic idle_frozen_burst(int c, string what);
 +    longint b;
 +    int     seen = strobes;
@@ -113,7 +114,7 @@
 +    reg_write(CONFIG, 32'h0002_AA02);
 +    reg_check(CONFIG, 32'h0000_2A02, "FREEZE cleared beside bits 17 and 15");
 +
-+    // Resets: only the clk_reg reset clears it
++    // Only the clk_reg reset clears the bit
 +    reg_write(CONFIG, 32'h0001_2A03);
 +    reset_pulse(1'b1, 1'b1, 1'b0);
 +    reg_check(CONFIG, 32'h0001_2A03, "FREEZE after sol and rx resets");
@@ -135,8 +136,9 @@
 +    realtime read_time;
 +    freeze_bring_up();
 +
-+    // History free: no capture, count, error, solve or strobe. The port
-+    // monitor checks the pass-through on every edge, frozen or not.
++    // A burst on the free history is neither captured, counted nor solved,
++    // and sets no error. The port monitor checks the pass-through on every
++    // edge, frozen or not.
 +    write_config(CASE_S3_P63);
 +    reg_write(CONFIG, config_word(CASE_S3_P63, 1'b1));
 +    wait_loaded();
@@ -144,8 +146,8 @@
 +    check_counters(0, 0, 0, "burst while frozen");
 +    reg_check(ERRORS, 32'h0, "burst while frozen");
 +
-+    // Accepted before the load: a strobe in its capture and a burst in its
-+    // passes are ignored, and its windows are not overwritten
++    // A burst accepted before the load trains, while a strobe in its capture
++    // and a burst in its passes are ignored and leave its windows alone
 +    write_loaded(config_word(CASE_S3_P63, 1'b0));
 +    burst_soon(CASE_S3_P63, b);
 +    expect_burst(CASE_S3_P63, b);
@@ -350,8 +352,8 @@
 +      if (changes != 1) fail("the sweep over the strobe did not reach both outcomes");
 +    end
 +
-+    // Write in each clk_reg cycle of a load in flight; a burst 25 ns after
-+    // the write, and one during its capture or training
++    // Write in each clk_reg cycle of a load in flight, with a burst 25 ns
++    // after the write and another during its capture or training
 +    changes = 0;
 +    for (int d = 2; d <= 11; d++) begin
 +      write_loaded(config_word(c, 1'b0));
@@ -395,7 +397,7 @@
 +    logic [31:0] data;
 +    freeze_bring_up();
 +
-+    // clk_reg reset: the queued load carries the cleared bit
++    // The load queued by a clk_reg reset carries the cleared bit
 +    reg_write(CONFIG, config_word(CASE_DEFAULT, 1'b1));
 +    wait_loaded();
 +    idle_frozen_burst(CASE_DEFAULT, "burst before the reg reset");
@@ -421,8 +423,8 @@
 +    idle_frozen_burst(CASE_DEFAULT, "FREEZE written across reg reset");
 +    check_counters(1, 1, 0, "reg resets while frozen");
 +
-+    // clk_rx reset: a strobe before the reload is dropped, and the reload
-+    // brings FREEZE back
++    // After a clk_rx reset a strobe before the reload is dropped, and the
++    // reload brings FREEZE back
 +    reset_pulse(1'b0, 1'b1, 1'b0);
 +    strobe_at(rx_edges + 8);
 +    wait_loaded();
@@ -484,7 +486,7 @@
    // Run selection
    // ====================================================================
    initial begin
-@@ -1403,6 +1871,13 @@
+@@ -1403,6 +1873,13 @@
        "sweep_sol": run_sweep_sol();
        "sweep_rx":  run_sweep_rx();
        "sweep_reg": run_sweep_reg();
