@@ -444,6 +444,7 @@ HANDOFF_NETLIST ?= $(FREEZE_RESULTS)/6_final.v
 HANDOFF_SIGNOFF ?= $(FREEZE_SIGNOFF_OUT)
 HANDOFF_MEASURE ?= $(FREEZE_MEASURE_DIR)
 HANDOFF_SCAN    ?= $(FREEZE_SCAN_REPORT)
+HANDOFF_CONFIG  ?= $(FREEZE_CONFIG)
 HANDOFF_SPEF    ?= $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_ROUTE   := openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STA     := sta -exit -no_splash -threads $(HANDOFF_THREADS)
@@ -488,7 +489,7 @@ handoff:
 	step check_gds $(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/vnle_trainer.gds $(HANDOFF_DIR)/vnle_trainer.lef; \
 	mkdir -p $(HANDOFF_DIR)/check; \
 	for mode in func shift; do \
-	  step signoff_slack_$$mode python3 scripts/handoff/signoff_slack.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DB) $$mode \
+	  step signoff_slack_$$mode python3 scripts/handoff/signoff_slack.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CONFIG) $(HANDOFF_DB) $$mode \
 	    $(HANDOFF_DIR)/check/reference_$$mode.csv; \
 	  for corner in SS FF; do \
 	    step check_netlist_$${mode}_$$corner env NETLIST=$(HANDOFF_DIR)/vnle_trainer.v \

@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 
 def fail(message):
@@ -39,19 +40,30 @@ def group_slacks(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: signoff_slack.py REPORT DATABASE MODE OUT")
-    report_path, database, mode, out = sys.argv[1:]
+    if len(sys.argv) != 6:
+        raise SystemExit("usage: signoff_slack.py REPORT CONFIG DATABASE MODE OUT")
+    report_path, config_path, database, mode, out = sys.argv[1:]
     with open(report_path) as stream:
         report = json.load(stream)
+    with open(config_path, "rb") as stream:
+        config = tomllib.load(stream)
+    name = config.get("name", os.path.splitext(os.path.basename(config_path))[0])
+    if report.get("name") != name:
+        fail(f"{report_path} is a run of {report.get('name')}, not of {name}")
+    layout = config.get("files", {}).get("odb")
+    if layout is None:
+        fail(f"{config_path} names no final database")
 
-    # The figures count only for the database that the sign-off run read.
+    # The figures count only for the database that the sign-off run read
+    # as its layout, named from the project's root. A frozen configuration
+    # also lists its start database.
+    if os.path.realpath(database) != os.path.realpath(layout):
+        fail(f"{database} is not the layout {layout} of {config_path}")
     digest = hashlib.sha256()
     with open(database, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
-    recorded = [value for name, value in report.get("inputs", {}).items() if name.endswith("6_final.odb")]
-    if recorded != [digest.hexdigest()]:
+    if report.get("inputs", {}).get(layout) != digest.hexdigest():
         fail(f"{report_path} was not made on {database}")
 
     # The report gives the worst slack of each corner, the path reports of
