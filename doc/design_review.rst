@@ -12,8 +12,9 @@ failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Findings DR-1 to DR-14 come from the first review of the plan,
 R2-1 to R2-4 from a second one, R3-1 to R3-8 from the layout runs, DR-15 to
 DR-18 from the review of the release 1.2 plan (power and area recovery),
-R4-1 to R4-6 from the work on release 1.2, and DR-19 to DR-23 from the review
-of the release 1.3 plan (tap freeze by functional ECO). A finding whose cover
+R4-1 to R4-6 from the work on release 1.2, DR-19 to DR-23 from the review
+of the release 1.3 plan (tap freeze by functional ECO), and R5-1 to R5-4 from
+the work on release 1.3. A finding whose cover
 is not yet in place says so.
 
 1. Findings
@@ -196,24 +197,24 @@ R4-6   serious   The ECO's repair_design judges the nets   A slew round after th
                  sign-off electrical).                     (flow/eco_slew.tcl).
 DR-19  serious   A bound of at most one more tap strobe    At most two more strobes with new taps,   Bench run freeze_bound, which counts the
                  once FREEZE is loaded fails. At stride 1  the last within 4 us of the read          strobes after the read and times the last
-                 and the shortest accepted spacing, burst  (longest capture, 0.99 us, plus the       one. Not yet in place.
-                 B is accepted just before the load        training budget). The bound does not
+                 and the shortest accepted spacing, burst  (longest capture, 0.99 us, plus the       one; two strobes, the last 3,510.8 ns after
+                 B is accepted just before the load        training budget). The bound does not      the read (run 13b).
                  reaches clk_rx while burst A is in its    hold across a clk_sol reset, and a
                  solve. After CONFIG_LOADED reads 1 the    clk_rx reset can repeat a strobe with
                  host sees two strobes, the second 3.5 us  the same taps as in release 1.2
                  after the read, later than one capture    (Interface Specification, section 4.5).
                  plus the training budget (3.3 us).
 DR-20  minor     ECO goals taken from the patch alone      cells_added allows the patch plus a       Goals and frozen figures of the ECO's
-                 fail sign-off. The incremental route      stated number of hold buffers.            sign-off configuration. Not yet run.
-                 also rewires neighbours and clock         nets_rerouted is bounded from a trial of
-                 trunks, and hold repair of the new scan   the ECO with a written margin, or only
+                 fail sign-off. The incremental route      stated number of hold buffers.            sign-off configuration: run 13b added 15
+                 also rewires neighbours and clock         nets_rerouted is bounded from a trial of  cells (at most 28) and rerouted 41 nets (at
+                 trunks, and hold repair of the new scan   the ECO with a written margin, or only    most 62).
                  hops adds buffers (the clk_reg chain      recorded. The frozen keep list
                  already holds the worst FF hold,          (placement, pins, pin order, outline,
                  +7.7 ps).                                 clock tree) is the guard.
 DR-21  serious   CONFIG[16] and cfg_data[45] join the      The ECO writes its own chain report       make scan-flush on the ECO's netlist, with
                  clk_reg chain (200 to 202 flip-flops)     after the splice (clock, length, first    its cut case in a spliced chain, and make
-                 and cfg_freeze a clk_rx chain, but the    and last flip-flop). The flush, the       xprop on the patched RTL. Not yet run.
-                 scan flush takes release 1.2's placement  hand-off scan table and the four-state
+                 and cfg_freeze a clk_rx chain, but the    and last flip-flop). The flush, the       xprop on the patched RTL: run 13b, the cut
+                 scan flush takes release 1.2's placement  hand-off scan table and the four-state    at u_regs.freeze fails chain 23 alone.
                  and chain report. It either shifts the    test read the ECO's netlist, that report
                  old netlist again or expects the new      and the patched RTL.
                  chains two cycles early. The hand-off
@@ -223,15 +224,34 @@ DR-21  serious   CONFIG[16] and cfg_data[45] join the      The ECO writes its ow
                  four-state test compiles release 1.2's
                  RTL.
 DR-22  minor     The frozen clock_tree check counts each   The three new flip-flops are listed       Frozen check of the ECO's sign-off
-                 added flip-flop as a change, and only     under except, each with its reason.       configuration. Not yet run.
+                 added flip-flop as a change, and only     under except, each with its reason.       configuration, runs 13a and 13b.
                  removed or replaced cells were to be
                  listed under except.
 DR-23  serious   The offset and pin buffers of each        Each new flip-flop takes the nearest      Equivalence, make measure (skew) and the
                  history write clock are clk_rx leaves by  leaf of its own domain's register tree,   clock gate check, each on the ECO's
-                 the tree's own definition, and no         never a macro branch, a gated net or a    database. Not yet run.
-                 register leaf lies near them. cfg_freeze  K5 group, and cfg_freeze is placed
+                 the tree's own definition, and no         never a macro branch, a gated net or a    database, run 13b: skew 5.8 ps (clk_reg) and
+                 register leaf lies near them. cfg_freeze  K5 group, and cfg_freeze is placed        31.5 ps (clk_rx) at SS.
                  hung on one would be clocked only when    beside the working copy.
                  that macro is written, or 70 to 90 ps
                  early against the 80 ps skew limit.
+R5-1   serious   An ECO net named like an ECO cell         The ECO's new nets end in _net            Final report and sign-off frozen check of
+                 (freeze_read_hold) is read as a pin of    (flow/freeze_edit.tcl).                   run 13b: no unknown SPEF pin, frozen passes.
+                 that cell: the SPEF reader took node 8
+                 of the net for a pin of the cell, and
+                 sign-off's netlist read stopped on a
+                 cell and a signal of one name (run 13a).
+R5-2   minor     Sign-off's design check allows at most    One run, freeze, runs the six parts in    Sign-off design and bench of
+                 12 bench runs and release 1.2 has 11, so  sequence, each from its own reset. Each   vnle_trainer_freeze, run 13b (12 runs).
+                 the six freeze runs cannot each be a      part is also a run of its own name.
+                 sign-off run.
+R5-3   minor     make hold-table failed on run 12,         The second count comes from the stage     make hold-table on run 12 (3,930 + 349 + 0 +
+                 because RSZ-0032 gives only a repair's    databases, and the logs are a note.       37 + 0 = 4,316) and run 13b; make
+                 last pass and the global-route repair     Without stage databases the logs still    hold-buffers-bad, four damaged cases.
+                 restarted its count (349 buffers added,   count, and a restart fails.
+                 210 logged).
+R5-4   minor     The plan's bound of 0.99 us plus 2,623    The bound is the longest capture plus     Bench run freeze_bound: the last strobe
+                 clk_sol cycles is shorter than the 2,624  the training budget of 2,688 cycles,      3,510.8 ns after the read.
+                 to 2,625 cycles from the last window to   3.98 us, under the 4 us given to the
+                 the strobe that the bench measures.       host.
 =====  ========  ========================================  ========================================  ============================================
 

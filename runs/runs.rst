@@ -46,4 +46,11 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
                                                                                                database); electrical passes
 12     a9eb01a  sign-off        +4.2      0           +7.7       0         0    9,956 (54%)    SIGNOFF PASS from a fresh
                                                                                                clone; release 1.2
+13a    389547a  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    freeze ECO on run 12's final
+                                                                                               database; an ECO net named
+                                                                                               like a cell breaks SPEF and
+                                                                                               netlist reads
+13b    f21316a  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    SIGNOFF PASS for
+                                                                                               vnle_trainer_freeze on run
+                                                                                               12's database (trial)
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
