@@ -2463,8 +2463,10 @@ by a number, and resizing keeps the name. The flow's other buffers carry other
 names: ``input`` and ``output`` for the port buffers, ``place`` for the repair
 after placement, ``clkbuf``, ``clock`` and ``delaybuf`` for the clock tree, and
 ``wire``, ``rebuffer``, ``load`` and ``max`` for timing repair. The script
-compares the count with the RSZ-0032 lines of the clock tree and global route
-logs and fails where they differ.
+counts the hold buffers of each stage database (after the tree, global route,
+routing, the ECO and the final stage, and the freeze ECO for release 1.3) and
+fails where the last stage's count differs from the database that it times.
+The RSZ-0032 lines of the flow logs are printed as a note only.
 
 Design review R2-4 asked how much of the 8% allowance the hold padding of the
 385 clk_rx inputs takes. A hold buffer counts on a clk_rx input path when it
@@ -2502,12 +2504,13 @@ FF      shift  +7.7        ``u_regs.seed[3]$_SDFFE_PN1P_/SI``  0        +19.2
 
 .. generated end: hold
 
-The final database holds 139 more hold buffers than the flow logs count. The
-repair's RSZ-0032 line gives the buffers of its last pass only, and at run
+The flow logs count 139 fewer hold buffers than the final database holds.
+The repair's RSZ-0032 line gives the buffers of its last pass only, and at run
 12's global route its count restarted once, so that stage's log reports 210
-while its database gained 349 (4,279 against 3,930 after the tree stage).
-``scripts/hold_buffers.tcl`` finds that restart in the repair's table, so
-``make hold-table`` fails on run 12 with that reason.
+while its database gained 349 (4,279 against 3,930 after the tree stage). The
+stage databases give 3,930, 349, 0, 37 and 0 buffers for the tree, global
+route, routing, ECO and final stages, 4,316 in all, and ``make hold-table``
+passes on run 12.
 
 14.3 Power
 ----------
@@ -2543,3 +2546,89 @@ leakage. The clock tree now holds 964 cells with the 20 macro gates, and the
 logic lost 2.7 mW with its area. The workload figure of 41.58 mW meets the
 release 1.2 goal of at most 60 mW. Glitch power is not counted, since the
 activity comes from a simulation without cell delays.
+
+15. Functional ECO of Release 1.3
+=================================
+
+Release 1.3 adds ``CONFIG.FREEZE`` to release 1.2's routed block without
+running the flow again. The RTL change is the patch ``eco/rtl.patch``, and
+its synthesis with the flow's settings is the reference of sign-off's
+equivalence check. ``flow/freeze_edit.tcl`` makes the same change on release
+1.2's final database (``make freeze``), and the flow's final stage then fills,
+extracts and writes the GDS of variant ``freeze``. ``rtl/``, ``tb/`` and every
+script of release 1.2 are unchanged, so ``make`` still builds release 1.2's
+database first.
+
+15.1 Edit
+---------
+
+The script finds each object by query and checks the cell and pins of every
+gate that it copies or rewires. The new flip-flops take the next-state logic
+of a register of the same kind, built from the same cells, as listed in the
+table below.
+
+===========================  ========  ==========================================  =====
+Register                     Clock     Next-state logic copied from                Cells
+===========================  ========  ==========================================  =====
+``u_regs.freeze``            clk_reg   ``phase[0]``, with ``reg_wdata[16]``        3
+``u_regs.cfg_data[45]``      clk_reg   ``cfg_data[44]``, loading ``freeze``        4
+``u_capture.cfg_freeze``     clk_rx    ``cfg_loading[21]``                         3
+===========================  ========  ==========================================  =====
+
+The burst strobe reaches ``accept`` and ``drop`` through an OR2 that holds it
+off while the valid working copy is frozen (2 cells). A CONFIG read with
+FREEZE set clears the hold term of ``reg_rdata[16]`` (3 cells). The ECO adds
+15 cells and removes or resizes none.
+
+15.2 Placement, Clock and Scan
+------------------------------
+
+Each new cell starts on the cell that it sits beside, ``cfg_freeze`` beside
+``cfg_valid``, and is legalized with every other cell locked. Each new
+flip-flop hangs on the nearest register leaf of its domain, that is a net
+driven by a buffer that feeds only flip-flops, reached from the clock port
+without a clock gate and holding no K5 product register. Each is spliced into
+a chain of its own domain after the nearest flip-flop whose output feeds the
+next scan input directly, and the script traces every chain from ``scan_in``
+to ``scan_out`` and writes the chain report again. ``freeze`` and
+``cfg_data[45]`` lengthen the clk_reg chain 23 to 202 flip-flops and
+``cfg_freeze`` a clk_rx chain to 419.
+
+15.3 Repair and Routing
+-----------------------
+
+Hold and maximum slew are repaired with every net and cell that the ECO did
+not touch marked dont_touch, so buffers can only go onto the edited nets. The
+nets whose pins changed lose their wires and are routed again incrementally.
+Their names end in ``_net``, because a net named like a cell made the SPEF
+reader take a node of the net for a pin of the cell (design review R5-1).
+
+15.4 Sign-off
+-------------
+
+``signoff/vnle_trainer_freeze.toml`` includes the block's limits, reads the
+patched RTL and bench, and compares the ECO's layout with release 1.2's final
+database. Ports, pins, pin order, outline, placement and clock tree are kept,
+with the three new flip-flops as the only changes to the clock tree. Its goals
+bound the ECO's size as given in the table below.
+
+===============  =====  =========================================================
+Figure           Bound  Reason
+===============  =====  =========================================================
+cells_added      28     15 cells of the patch, a hold buffer on each of the three
+                        new scan hops and ten on the edited function nets
+nets_rerouted    62     41 in the trial on run 12's database, and half again for
+                        the router's choice of neighbours
+===============  =====  =========================================================
+
+15.5 Results
+------------
+
+Run 13b, the ECO on run 12's database, added 15 cells, moved none and
+rerouted 41 nets, the 34 that it edits and 7 neighbours. Its hold repair added
+no buffer. Setup and hold slack, power, hold buffers and every clk_sol and
+clk_rx clock figure are those of release 1.2. The clk_reg leaf that took
+``cfg_data[45]`` was routed again, and its latest flip-flop arrives 1 ps later
+at SS (78.0 ps, skew 5.8 ps). The new scan hop into ``cfg_data[45]`` holds the
+worst hold slack at both corners, equal to release 1.2's worst (+7.7 ps at
+FF).
