@@ -26,6 +26,24 @@ the same build, so `make signoff` exits without error. `make handoff` on run 12 
 and all 30 steps and read-backs passed, the Liberty models of mode shift and the SDF at SS and FF
 among them.
 
+**Release 1.3** adds `CONFIG.FREEZE`, which holds one port's taps while its bursts go on, as a
+functional ECO on release 1.2's routed database (specification, section 15; interface
+specification, section 4.5). The RTL and bench changes are the patches in `eco/`, applied by `make
+freeze-sources` to a copy, so `rtl/`, `tb/` and every script of release 1.2 are unchanged and
+`make signoff` builds release 1.2 first, then the ECO (`make freeze`), and signs off both
+configurations, `signoff/vnle_trainer.toml` and `signoff/vnle_trainer_freeze.toml`. Release 1.3 is
+not released yet. Its ECO has only been run on run 12's build (run 13b, runs/run13_freeze.rst),
+where `signoff run` on the freeze configuration gives **SIGNOFF PASS** with 29 checks and nothing
+pending: 15 cells added, none moved, removed or resized, 41 nets rerouted, ports, pins, pin order,
+outline, placement and clock tree kept, and `make measure`, `make scan-flush-freeze`, `make
+xprop-freeze` and `make hold-table` pass on that database. The release run, one uninterrupted `make
+signoff` at one commit in a fresh clone with an empty build folder, has not been made. Until it is,
+release 1.2 is the release. It stays buildable from commit bfa1f58 (`git checkout bfa1f58`, then
+`make signoff`), whose `signoff run` fails only its lock check, since the lock now also holds the
+freeze configuration's limits, which that commit does not have.
+
+![ECO cells (red) and the wires of the nets that reach them, run 13b](runs/run13/eco.png)
+
 Release 1.1 (run 08, runs/run08_trim.rst) stays buildable from commit 57d4246 (`git checkout
 57d4246`, then `make signoff`). Release 1.2 changes the function of no port and keeps the locked
 bench and every target of the specification. Its changes are a clock gate on each of the twenty
@@ -114,15 +132,20 @@ Open and weak:
   driver on the extracted wires. It took 31 minutes in run 12 for one cell, most of it in detailed
   routing of two nets, since the router passes over the whole block.
 - Hold buffers are fewer (4,316 against 5,617) but, as HB4xp67 delay cells, take more area (4.37%).
-- `make hold-table` fails on run 12, because the flow logs cannot count its hold buffers. The
-  repair's RSZ-0032 line gives the buffers of its last pass only, and at global route its buffer
-  count restarted once (134, then 5, in its table): the log reports 210 where the stage's database
-  gained 349, and the logs give 4,177 against the 4,316 instances named hold. `scripts/hold_buffers.tcl`
-  now reports such a restart as the reason (damaged log in `make hold-buffers-bad`); with run 08's
-  logs the two counts agree (5,617). The hold-buffer tables of the documents come from the same
-  script's output on run 12, in which every other figure passed.
-- `make ci` is at its aim of 20 minutes with nothing to spare: 1,199 s at commit 0f2ce30, and
-  1,332 s in the CI run of commit 6e327d1.
+- `make hold-table` now takes its second count of hold buffers from the stage databases, which hold
+  every buffer, and passes on run 12 (3,930 + 349 + 0 + 37 + 0 = 4,316) and on run 13b. The flow
+  logs give 4,177 and are printed as a note, since the RSZ-0032 line counts only a repair's last
+  pass and the global-route repair restarted its count once (design review R5-3).
+- `make ci` runs in two lanes and took 1,162 s from an empty build folder at commit 5c5d15f with the
+  ECO configuration's lock, design and bench groups and the patched RTL's four-state check added,
+  against an aim of 20 minutes; 1,225 s and 1,218 s on earlier commits while the machine carried
+  more load. The flow lane (synthesis, global placement, the early run) is the critical path.
+- Release 1.3: the release run has not been made (see above). The freeze runs are one sign-off
+  bench run, `freeze`, of six parts, because sign-off allows at most 12 bench runs (R5-2). Sign-off's
+  drawn mutants hit none of the freeze logic; nine hand-made mutants of it were each caught by the
+  `freeze` run in scratch builds that are not part of the project. The worst hold slack of the ECO's
+  database at both corners is the new scan hop into `u_regs.cfg_data[45]`, equal to release 1.2's
+  worst (+7.7 ps at FF).
 - The idle power comes from the last 1 us of the locked workload, which holds four register reads.
 - The unit table of the specification (section 8.2) was made with release 1.1's settings; the cells
   of run 12 by unit come from its flat netlist (`make unit-cells`, run 10's netlist, which run 12
@@ -145,30 +168,19 @@ signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_H
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the solver schedule check, the
-four-state check, the bench, mutants and coverage through `signoff run --only`, and the flow through
-global placement with the scan chains stitched. A legalized copy of that database then goes through
-the floorplan and scan check, the scan port check and `signoff run --early`. The damaged cases of
-those two checks and of the outline script must fail. CI pins 4 threads for the flow and for
-`signoff`, and runs two jobs at a time: the flow up to global placement, whose steps are serial, in
-one, and the model and simulations beside it in the other.
+The test command is `make ci`, which `.ci/run` calls. It runs two lanes side by side at 4 threads
+each. The flow lane takes the flow through global placement with the scan chains stitched, then runs
+`signoff run --early` on a legalized copy beside the floorplan and scan check, the scan port check
+and the damaged cases of those two checks and of the outline script, which must fail. The other lane
+runs, one at a time, the solver schedule and reference model checks, the four-state check of the
+RTL and of the patched RTL, the bench, mutants and coverage through `signoff run --only`, and the
+lock, design and bench groups of the freeze configuration on the patched sources. Each lane goes on
+past a failure, and `make ci` fails if either does.
 
-From an empty build folder and with an empty HOME, `.ci/run` took 23.9 minutes at commit
-8ac080b with the machine otherwise idle, and 27.2 minutes on an earlier commit while a full flow run
-used 8 other threads, against an aim of 20 and the 37 minutes of the serial version. At commit
-3318209 (release 1.2 work) it took 28.6 minutes beside a full flow run, the CI run at the landing of
-commit 6e327d1 took 1,332 s (22.2 minutes), and `.ci/run` from an empty build folder at commit 0f2ce30
-took 1,199 s (20.0 minutes) with only two-thread scripts beside it. The parts of
-the 27.2-minute run took these times.
-
-| Part | Time |
-|---|---|
-| Solver schedule, four-state check, bench (`signoff run --only lock,design,bench`), mutants and coverage, beside synthesis and floorplan | 9.3 min in all (bench 66 s, mutants 387 s, coverage 93 s, by the sign-off command's own times) |
-| Synthesis | 5.1 min |
-| Floorplan, macros, taps and power grid | 1.7 min |
-| Global placement and scan stitching | 12.3 min |
-| Legalized copy, floorplan and scan check, scan port check, damaged cases, two at a time | about 2.5 min |
-| `signoff run --early` | 3.4 min |
+From an empty build folder and with an empty HOME, `.ci/run` took 1,162 s (19.4 minutes) at commit
+5c5d15f, every goal passing. The flow lane is the critical path: synthesis 190 s, floorplan 138 s,
+global placement and stitching 613 s, the legalized copy 33 s, then the checks 186 s. The other lane
+ends at about 640 s.
 
 The make targets are these.
 
@@ -178,17 +190,21 @@ The make targets are these.
 | `make units` | the unit benches of solver, capture, correlation engine and infrastructure |
 | `make xprop` | four-state Icarus simulation of the RTL: no control output unknown after reset, and a failure without reset |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make freeze-sources`, `freeze-synth` | release 1.3's sources (`rtl/` and `tb/` with the patches of `eco/` applied, in `build/freeze/src`) and their synthesis with the flow's settings |
+| `make xprop-freeze`, `bench-freeze` | the four-state check of the patched RTL, and the freeze configuration's lock, design and bench groups |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, redone when their inputs' content changes; `eco` repairs slew and timing on the extracted routed database, then slew again on its own extracted result, and writes variant `eco`, from which `final` writes the final database and GDS |
+| `make freeze` | the tap freeze ECO on release 1.2's final database (`flow/freeze_edit.tcl`), then the final stage of variant `freeze`: release 1.3's database, GDS and chain report |
 | `make global-place` | the flow through global placement and scan stitching, and a legalized copy for the checks |
 | `make check-floorplan` | globally placed design against the floorplan and scan targets |
 | `make check-scan-ports` | every scan port behind exactly one buffer |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make scan-flush` | pattern flush through every chain of the placed netlist, and a copy with a cut chain that must fail in that chain alone |
+| `make scan-flush-freeze` | the same on the ECO's final database with its own chain report, cut at the new flip-flop `u_regs.freeze` |
 | `make measure` | the project's target scripts on the final database with the sign-off run's parasitics: mean and latest insertion, skew and the offset table per corner and mode, hold-buffer area with worst hold slack per corner, SLVT share, outline, and the clock gate and enable of each macro clock pin |
-| `make signoff` | everything from a clean checkout to GDS, `signoff run`, then `measure`, `scan-flush` and `xprop`; fails where any of them fails |
-| `make handoff` | hand-off views of the final database in `build/handoff` (GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF and SDF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
-| `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the final run |
+| `make signoff` | everything from a clean checkout to release 1.2's GDS and the ECO's, `signoff run` on each configuration, then `measure`, `scan-flush` and `xprop` for release 1.2 and `measure`, `scan-flush-freeze` and `xprop-freeze` for the ECO; fails where any of them fails |
+| `make handoff` | hand-off views of release 1.3, the ECO's final database, in `build/handoff` (GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF and SDF at SS and FF, SDC of both modes at each corner), each read back by a tool that uses it |
+| `make pin-order`, `offset-table`, `hold-table` | edge pin order against `flow/pins.tcl`, the scheduled offset table and the hold-buffer result of the ECO's database (`HANDOFF_DB` and the other `HANDOFF_` variables name release 1.2's instead) |
 | `make handoff-docs HANDOFF_RUN_ID=...` | writes those results into the generated tables of the specification and the integration notes |
 | `make power-split` | sign-off's power by group (macros, clock tree, registers, logic) and by kind, over the workload and over its idle last microsecond (`make power-idle`, the power check run again on that window), each total equal to sign-off's |
 | `make unit-cells AREA_RUN_ID=...` | cells and area of the flow's netlist by planned unit, written into the specification's Size section (`unit-cells-bad` must fail) |
