@@ -6,7 +6,52 @@
 vnle_trainer: Release Notes
 ==================================
 
-1. Release 1.2
+1. Release 1.3 (in preparation)
+===============================
+
+Release 1.3 adds ``CONFIG[16]``, ``FREEZE``, with which line-card software
+holds one port's taps while its bursts go on. A burst strobe that finds the
+valid working copy frozen is ignored, and software that never sets the bit
+sees release 1.2. The bit is added as a functional ECO on release 1.2's
+routed database, which keeps every port, pin, cell placement and the clock
+tree but for three new clock sinks (specification, section 15). The
+release's layout is not yet built in one uninterrupted ``make signoff`` at
+one commit from a fresh clone. Its ECO passes sign-off on run 12's build (run
+13b), and that is the state given below.
+
+1.1 Changes Since Release 1.2
+-----------------------------
+
+The changes below are listed with the check that they close.
+
+==============================================  ==============================
+Change                                          Check
+==============================================  ==============================
+``CONFIG[16]`` FREEZE, shadow bit               bench run ``freeze`` (six
+``cfg_data[45]`` and working copy               parts); sign-off ``equiv`` and
+``cfg_freeze`` (``eco/rtl.patch``)              ``rtl`` on the patched RTL
+Release 1.3 bench (``eco/bench.patch``): the    sign-off ``bench``, 12 runs
+register run reads 0x0001_3F03 after an
+all-ones CONFIG write
+ECO script on release 1.2's final database      sign-off ``frozen`` and
+(``flow/freeze_edit.tcl``, ``make freeze``)     ``goals``: 15 cells added,
+                                                41 nets rerouted
+Chain report of the ECO, flush and four-state   ``make scan-flush-freeze``,
+check of release 1.3                            ``make xprop-freeze``
+Hand-off views of the ECO's database            ``make handoff``
+Hold-buffer count from the stage databases      ``make hold-table``
+==============================================  ==============================
+
+1.2 Known Limitations
+---------------------
+
+- The release run has not been made, so release 1.2 stays the release.
+- Sign-off's drawn mutants hit none of the freeze logic. Nine hand-made
+  mutants of it were each caught by the ``freeze`` run, in scratch builds
+  that are not part of the project.
+- The limitations of release 1.2 below still hold.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is the layout of run 12, built at 8 threads by ``make signoff
@@ -19,7 +64,7 @@ measure``, ``make scan-flush`` and ``make xprop`` passes on that build, and
 table and in the run record of run 12. The function of every port, the locked
 bench and every target of release 1.1 are unchanged.
 
-1.1 Changes Since Release 1.1
+2.1 Changes Since Release 1.1
 -----------------------------
 
 The changes below are listed with the check that they close.
@@ -53,7 +98,7 @@ Power split by group and idle power             ``make power-split``
 The hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
 ``vnle_trainer_func_FF.lib``.
 
-1.2 Known Limitations
+2.2 Known Limitations
 ---------------------
 
 - The regfile macros have typical-only timing views and empty layouts, so the
@@ -71,7 +116,7 @@ The hand-off models of mode func are renamed ``vnle_trainer_func_SS.lib`` and
   counts only its last pass, and at global route its count restarted once
   (specification, section 14).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 08, built by ``make`` in a fresh clone with
@@ -82,7 +127,7 @@ nothing pending, and every one of the project's own scripts in ``make
 measure``, ``make scan-flush`` and ``make xprop`` passes on that build. Its
 figures are in the README's target table and in the run record of run 08.
 
-2.1 Changes Since Release 1.0
+3.1 Changes Since Release 1.0
 -----------------------------
 
 ==============================================  ==============================
@@ -103,7 +148,7 @@ naming the register pin nearest that corner's   SDC repeats sign-off's hold
 mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 ==============================================  ==============================
 
-2.2 Known Limitations
+3.2 Known Limitations
 ---------------------
 
 - The regfile macros have typical-only timing views and empty layouts, so the
@@ -113,7 +158,7 @@ mean arrival                                    (6.194 ps at FF), was 0.5 ps off
 - Thin margins: clock pin slew 57.8 ps against 60 ps at TT, hold +6.2 ps at
   FF, and the utilization counts 0.4 and 0.6 points inside their limits.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
@@ -121,7 +166,7 @@ Release 1.0 is the layout of run 07, built by ``make signoff`` from commit
 the README's target table and in the run record of run 07. ``signoff run`` gives SIGNOFF PASS with
 nothing pending. ``make signoff`` exits with an error, because the project's
 offset and outline scripts fail on three offsets at SS and on the utilization
-by sign-off's count (section 3.2). Release 1.1 removes both.
+by sign-off's count (section 4.2). Release 1.1 removes both.
 
 The release holds the RTL, the specification and interface specification,
 the bench and unit benches, constraints for modes ``func`` and ``shift``, the
@@ -129,7 +174,7 @@ flow from synthesis to GDS with the ECO stage, the sign-off configuration,
 the project's target scripts, and the targets that build and read back the
 hand-off views (``make handoff``). No view is committed.
 
-3.1 Changes Since Run 05
+4.1 Changes Since Run 05
 ------------------------
 
 The changes below are listed with the check that they close.
@@ -150,7 +195,7 @@ branch a macro pin, offset plan K2 and K3 at    ``make measure``
 Outline script held to 51% to 55%               ``make measure``
 ==============================================  ==============================
 
-3.2 Known Limitations
+4.2 Known Limitations
 ---------------------
 
 Release 1.0 had these known limitations.
