@@ -18,8 +18,8 @@ The ports, registers and protocols are given in the vnle_trainer Interface
 Specification, and the internal design in the Multihull-VNLE Trainer
 Specification. This document gives what the chip team needs to place, connect,
 time, test and power the block. Every figure of a layout comes from the run
-named with it. The release is run 07, whose sign-off verdict is SIGNOFF PASS
-(section 10).
+named with it. The release is release 1.2, run 12, whose sign-off verdict is
+SIGNOFF PASS (section 10).
 
 1. Hand-off Views
 =================
@@ -526,11 +526,12 @@ are arrivals of the block's own clock tree and are measured, not estimated.
 ===================================
 
 The views are taken from the final database named in each generated block,
-run 07, whose sign-off verdict is SIGNOFF PASS. Two of the project's own
-target scripts fail on it: the history write clocks (K1) and bank 7's read
-clock (K3) land 18 to 19 ps off their plan at SS, and the utilization by
-sign-off's count is 55.6% against 55%. Neither changes a port budget or a
-view. The following were not run for the hand-off.
+run 12, whose sign-off verdict is SIGNOFF PASS, and every one of the
+project's own target scripts passes on it. ``make handoff`` now writes the
+views of release 1.3, the tap freeze ECO's database, which keeps every port,
+pin and pin order of release 1.2. They were written and read back on run 13b,
+the ECO on run 12's build, and release 1.3 is not released yet. The
+following were not run for the hand-off.
 
 * No chip-level timing. The models were read by OpenSTA in a top that holds
   the block alone, and no flat timing of the block inside a chip was run.
