@@ -143,7 +143,35 @@ The worst hold at both corners is now the new scan hop into
 leaf that took ``cfg_data[45]`` was routed again and its latest flip-flop
 arrives 1 ps later. No clk_sol figure moved.
 
-4. Pictures
+4. Rehearsal of make signoff
+============================
+
+Run 13c is ``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` at commit 2775f39 in a
+fresh clone whose build folder was a copy of run 12's flow folder, with its
+stamps. The stage hashes of synthesis to the final stage equalled run 12's, so
+make went on from the freeze stage: the ECO with its own start extraction,
+the synthesis of the patched RTL, ``signoff run`` on both configurations and
+the project's scripts on both databases. Its results:
+
+==============================================  ===================================
+Step                                            Result
+==============================================  ===================================
+``make freeze``                                 final database, netlist and chain
+                                                report byte-identical to run 13b
+``signoff run`` on ``vnle_trainer``             SIGNOFF PASS, 29 checks, record 18
+                                                of 18
+``measure``, ``scan-flush``, ``xprop``          pass
+``signoff run`` on ``vnle_trainer_freeze``      SIGNOFF PASS, 30 checks, record 18
+                                                of 18 against run 13b
+``measure``, ``scan-flush-freeze``,             pass
+``xprop-freeze`` on the ECO
+==============================================  ===================================
+
+Run 13c shows that the ``make signoff`` recipe for both releases runs to its
+end and repeats the ECO exactly at 8 threads. It does not replace the release
+run, because release 1.2's stages were not built again.
+
+5. Pictures
 ===========
 
 ``runs/run13/layout.png`` is run 13b's layout, and ``runs/run13/eco.png`` the
@@ -151,11 +179,11 @@ window around the fifteen new cells (red) with the wires of the nets that
 reach them, drawn from ``scripts/eco_objects.tcl`` and ``scripts/eco_png.py``.
 The long vertical trunk is the clk_reg leaf of ``u_regs.freeze``.
 
-5. Not Done Here
+6. Not Done Here
 ================
 
-Runs 13a and 13b start from run 12's build, not from a fresh clone, so they
-are trials of the ECO, not release 1.3. The release needs one uninterrupted
+Runs 13a, 13b and 13c start from run 12's build, not from an empty build
+folder, so they are trials of the ECO, not release 1.3. The release needs one uninterrupted
 ``make signoff`` at one commit in a fresh clone with an empty build folder,
 which runs release 1.2's flow (3 h 48 min) before the ECO. The drawn mutants
 of sign-off hit none of the freeze logic; nine hand-made mutants of it were
