@@ -53,4 +53,7 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 13b    f21316a  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    SIGNOFF PASS for
                                                                                                vnle_trainer_freeze on run
                                                                                                12's database (trial)
+13c    2775f39  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    make signoff from the freeze
+                                                                                               stage on a copy of run 12:
+                                                                                               ECO as 13b, both configs pass
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================
