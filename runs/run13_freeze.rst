@@ -167,6 +167,12 @@ Step                                            Result
 ``xprop-freeze`` on the ECO
 ==============================================  ===================================
 
+On run 13c's build, which holds every stage database, ``make hold-table``
+passed at SS and FF in both modes, counting 3,930, 349, 0, 37, 0 and 0 hold
+buffers for the tree, global route, routing, ECO, final and freeze stages
+(4,316 in all), and the four damaged cases of ``make hold-buffers-bad``
+failed as they must.
+
 Run 13c shows that the ``make signoff`` recipe for both releases runs to its
 end and repeats the ECO exactly at 8 threads. It does not replace the release
 run, because release 1.2's stages were not built again.
