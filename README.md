@@ -36,13 +36,14 @@ not released yet. Its ECO has only been run on run 12's build (run 13b, runs/run
 where `signoff run` on the freeze configuration gives **SIGNOFF PASS** with 29 checks and nothing
 pending: 15 cells added, none moved, removed or resized, 41 nets rerouted, ports, pins, pin order,
 outline, placement and clock tree kept, and `make measure`, `make scan-flush-freeze`, `make
-xprop-freeze` and `make hold-table` pass on that database. `make signoff` at commit 2775f39 on a copy
+xprop-freeze` and `make hold-table` pass on that database. `make handoff` wrote release 1.3's
+views from it and all 30 steps and read-backs passed. `make signoff` at commit 2775f39 on a copy
 of run 12's build (run 13c) went on from the freeze stage, repeated the ECO byte for byte and passed
 sign-off and every project script for both configurations. The release run, one uninterrupted `make
 signoff` at one commit in a fresh clone with an empty build folder, has not been made. Until it is,
 release 1.2 is the release. It stays buildable from commit bfa1f58 (`git checkout bfa1f58`, then
-`make signoff`), whose `signoff run` fails only its lock check, since the lock now also holds the
-freeze configuration's limits, which that commit does not have.
+`make signoff`). The lock gained the freeze configuration's limits after that commit, so the lock
+check of its `signoff run` cannot pass unless that file is copied in; this was not run again here.
 
 ![ECO cells (red) and the wires of the nets that reach them, run 13b](runs/run13/eco.png)
 
