@@ -141,8 +141,8 @@ Open and weak:
   pass and the global-route repair restarted its count once (design review R5-3).
 - `make ci` runs in two lanes and took 1,162 s from an empty build folder at commit 5c5d15f with the
   ECO configuration's lock, design and bench groups and the patched RTL's four-state check added,
-  against an aim of 20 minutes; 1,225 s and 1,218 s on earlier commits while the machine carried
-  more load. The flow lane (synthesis, global placement, the early run) is the critical path.
+  and 970 s at commit 2d6592a on an otherwise idle machine, against an aim of 20 minutes; 1,225 s
+  and 1,218 s on earlier commits while the machine carried more load. The flow lane (synthesis, global placement, the early run) is the critical path.
 - Release 1.3: the release run has not been made (see above). The freeze runs are one sign-off
   bench run, `freeze`, of six parts, because sign-off allows at most 12 bench runs (R5-2). Sign-off's
   drawn mutants hit none of the freeze logic; nine hand-made mutants of it were each caught by the
@@ -181,7 +181,8 @@ lock, design and bench groups of the freeze configuration on the patched sources
 past a failure, and `make ci` fails if either does.
 
 From an empty build folder and with an empty HOME, `.ci/run` took 1,162 s (19.4 minutes) at commit
-5c5d15f, every goal passing. The flow lane is the critical path: synthesis 190 s, floorplan 138 s,
+5c5d15f, every goal passing, and 970 s (16.2 minutes) at commit 2d6592a with the machine otherwise
+idle. The flow lane is the critical path: synthesis 190 s, floorplan 138 s,
 global placement and stitching 613 s, the legalized copy 33 s, then the checks 186 s. The other lane
 ends at about 640 s.
 
