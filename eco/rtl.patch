@@ -48,33 +48,39 @@
    // Reset leaves the history waiting for owned low, because clk_sol may
 --- a/rtl/vnle_pass_ctrl.sv
 +++ b/rtl/vnle_pass_ctrl.sv
-@@ -38,7 +38,8 @@
+@@ -38,7 +38,7 @@
  
    input  logic               snap_req,
    output logic               snap_ack,
 -  output logic [32:0]        snap_data
-+  output logic [32:0]        snap_data,
-+  output logic               snap_first
++  output logic [33:0]        snap_data
  );
  
    localparam int ENTRIES     = 189;
-@@ -425,4 +426,16 @@
+@@ -419,9 +419,22 @@
      end
    end
  
-+  // snap_first is 1 from a reset until the end of the first snapshot
-+  // handshake after it. It is steady while snap_ack is high, so clk_reg
-+  // reads it with the snapshot and takes that snapshot's counts, which the
-+  // reset returned to 0, without comparing them.
++  // first_pending is 1 from a reset until the next snapshot is taken, and
++  // that snapshot carries it, so clk_reg fills its singular copy from the
++  // counts that the reset returned to 0 without comparing them.
++  logic first_pending;
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      snap_first <= 1'b1;
-+    end else if (!snap_req_synced && snap_ack) begin
-+      snap_first <= 1'b0;
++      first_pending <= 1'b1;
++    end else if (snap_req_synced && !snap_ack) begin
++      first_pending <= 1'b0;
 +    end
 +  end
 +
- endmodule
+   always_ff @(posedge clk) begin
+     if (snap_req_synced && !snap_ack) begin
+-      snap_data <= {solving, singular_count, trained};
++      snap_data <= {first_pending, solving, singular_count, trained};
+     end
+   end
+ 
 --- a/rtl/vnle_regs.sv
 +++ b/rtl/vnle_regs.sv
 @@ -15,7 +15,7 @@
@@ -86,17 +92,16 @@
    input  logic        cfg_ack,
  
    output logic        rx_snap_req,
-@@ -23,7 +23,8 @@
+@@ -23,7 +23,7 @@
    input  logic [34:0] rx_snap_data,
    output logic        sol_snap_req,
    input  logic        sol_snap_ack,
 -  input  logic [32:0] sol_snap_data
-+  input  logic [32:0] sol_snap_data,
-+  input  logic        sol_snap_first
++  input  logic [33:0] sol_snap_data
  );
  
    localparam logic [7:0]  ADDR_CONFIG   = 8'h00;
-@@ -93,6 +94,7 @@
+@@ -93,6 +93,7 @@
    logic [5:0]  phase;
    logic [14:0] seed;
    logic [21:0] loading;
@@ -104,7 +109,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -100,10 +102,12 @@
+@@ -100,10 +101,12 @@
        phase   <= 6'd0;
        seed    <= 15'h7FFF;
        loading <= 22'd1024;
@@ -117,7 +122,7 @@
        end
  
        if (write_seed) begin
-@@ -153,7 +157,7 @@
+@@ -153,7 +156,7 @@
  
    always_ff @(posedge clk) begin
      if (cfg_load) begin
@@ -126,7 +131,7 @@
      end
    end
  
-@@ -200,13 +204,16 @@
+@@ -200,13 +203,16 @@
    logic        dropped_event;
    logic        singular_event;
  
@@ -140,17 +145,17 @@
 +  // Every change of a count from the copy is an event, the wrap from
 +  // 0xFFFF to 0 included. A reset that returns a far count to 0 is not:
 +  // the clk_rx copy is held at 0 while rx_ready is low, and the first sol
-+  // snapshot after a clk_sol reset (sol_snap_first) only fills its copy.
++  // snapshot after a clk_sol reset, marked by bit 33, only fills its copy.
 +  // As the clk_rx copy follows rx_ready at once, the first snapshot after
 +  // that reset is compared against 0 and a drop during the configuration
 +  // reload is flagged. The first snapshot after a clk_reg reset only fills
 +  // the copy, because the far counts are older than the reset.
 +  assign dropped_changed  = rx_snap_data[31:16] != rx_dropped;
-+  assign singular_changed = (sol_snap_data[31:16] != sol_singular) & ~sol_snap_first;
++  assign singular_changed = (sol_snap_data[31:16] != sol_singular) & ~sol_snap_data[33];
    assign dropped_event    = rx_snap_seen & rx_snap_load & dropped_changed;
    assign singular_event   = sol_snap_seen & sol_snap_load & singular_changed;
  
-@@ -289,7 +296,7 @@
+@@ -289,7 +295,7 @@
    always_comb begin
      read_value = 32'd0;
      case (reg_addr)
@@ -161,7 +166,7 @@
        ADDR_STATUS:   read_value = {28'd0, sol_solving, rx_full, rx_capturing, config_loaded};
 --- a/rtl/vnle_trainer.sv
 +++ b/rtl/vnle_trainer.sv
-@@ -66,7 +66,7 @@
+@@ -66,14 +66,14 @@
    // ----------------------------------------------------------------------
    logic         rx_ready;
    logic         cfg_req;
@@ -170,31 +175,11 @@
    logic         cfg_ack;
    logic         rx_snap_req;
    logic         rx_snap_ack;
-@@ -74,6 +74,7 @@
+   logic [34:0]  rx_snap_data;
    logic         sol_snap_req;
    logic         sol_snap_ack;
-   logic [32:0]  sol_snap_data;
-+  logic         sol_snap_first;
+-  logic [32:0]  sol_snap_data;
++  logic [33:0]  sol_snap_data;
    logic         full;
    logic         owned;
    logic [21:0]  loading_held;
-@@ -99,7 +100,8 @@
-     .rx_snap_data  (rx_snap_data),
-     .sol_snap_req  (sol_snap_req),
-     .sol_snap_ack  (sol_snap_ack),
--    .sol_snap_data (sol_snap_data)
-+    .sol_snap_data (sol_snap_data),
-+    .sol_snap_first(sol_snap_first)
-   );
- 
-   // ----------------------------------------------------------------------
-@@ -276,7 +278,8 @@
-     .solver_singular (solver_singular),
-     .snap_req        (sol_snap_req),
-     .snap_ack        (sol_snap_ack),
--    .snap_data       (sol_snap_data)
-+    .snap_data       (sol_snap_data),
-+    .snap_first      (sol_snap_first)
-   );
- 
-   for (genvar bank = 0; bank < 8; bank++) begin : g_bank

@@ -242,6 +242,225 @@ connect $freeze_read        [list A [pin_net $freeze_read_select Y] B $read_stro
 connect $freeze_read_hold   [list A $read_hold B [pin_net $freeze_read Y] Y [new_net freeze_read_hold]]
 rewire $read_next B [pin_net $freeze_read_hold Y]
 
+# ----------------------------------------------------------------------
+# Counter wrap
+# ----------------------------------------------------------------------
+# Every change of a dropped or singular count sets its error bit, the
+# wrap to 0 included, so the non-zero term of each compare is removed
+# with the cells that only it used. SINGULAR takes in its place bit 33
+# of the sol snapshot, which marks the first snapshot after a clk_sol
+# reset.
+set removed_cells {}
+
+proc fanin_registers {net} {
+  set found {}
+  set seen [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[llength [$net getBTerms]]} {
+      lappend found [[lindex [$net getBTerms] 0] getName]
+      continue
+    }
+    set inst [driver $net]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]+_$} $name -> register]} {
+      lappend found $register
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# A zero test of bits 31 to 16 of a snapshot register
+proc is_zero_term {net snapshot} {
+  set bits {}
+  for {set bit 16} {$bit < 32} {incr bit} {
+    lappend bits "$snapshot\[$bit\]"
+  }
+  expr {[fanin_registers $net] eq [lsort $bits]}
+}
+
+# Removes a cell, then every combinational cell that only it fed
+proc remove_cell {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend ::removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net [lsort -unique $inputs] {
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set source [$net getFirstOutput]
+    if {$source ne "NULL" && ![regexp {^(SDFH|DFF|ICG)} [[[$source getInst] getMaster] getName]]} {
+      remove_cell [$source getInst]
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The next state of each error bit ORs the event into the bit. Its B
+# input is 0 exactly on an event.
+set dropped_error [register u_regs.error_dropped]
+set dropped_next  [driver [pin_net $dropped_error D]]
+expect_cell $dropped_next O2A1O1I "next state of error_dropped"
+set dropped_none  [driver [pin_net $dropped_next B]]
+expect_cell $dropped_none OR4 "event term of error_dropped"
+
+set dropped_terms {}
+set dropped_zero  {}
+foreach pin {A B C D} {
+  set net [pin_net $dropped_none $pin]
+  if {[is_zero_term $net u_capture.snap_data]} {
+    lappend dropped_zero $pin
+  } else {
+    lappend dropped_terms $net
+  }
+}
+if {[llength $dropped_zero] != 1} {
+  error "freeze: event term of error_dropped has [llength $dropped_zero] zero tests, not one"
+}
+
+set wrap_dropped [new_cell OR3x1_ASAP7_75t_R wrap_dropped_none $dropped_next]
+lassign $dropped_terms term_a term_b term_c
+connect $wrap_dropped [list A $term_a B $term_b C $term_c]
+set dropped_none_net [pin_net $dropped_none Y]
+remove_cell $dropped_none
+connect $wrap_dropped [list Y $dropped_none_net]
+
+set singular_error [register u_regs.error_singular]
+set singular_next  [driver [pin_net $singular_error D]]
+expect_cell $singular_next O2A1O1I "next state of error_singular"
+set singular_none  [driver [pin_net $singular_next B]]
+expect_cell $singular_none OAI31 "event term of error_singular"
+set singular_event [driver [pin_net $singular_none B]]
+expect_cell $singular_event AOI311 "event enable of error_singular"
+foreach pin {A1 A2 A3} {
+  if {[lsearch -glob [fanin_registers [pin_net $singular_event $pin]] {u_regs.sol_singular*}] >= 0} {
+    error "freeze: $pin of the event enable of error_singular reads the singular copy"
+  }
+}
+set zero_bits {}
+foreach pin {A1 A2 A3} {
+  lappend zero_bits {*}[fanin_registers [pin_net $singular_event $pin]]
+}
+set snapshot_bits {}
+for {set bit 16} {$bit < 32} {incr bit} {
+  lappend snapshot_bits "u_pass_ctrl.snap_data\[$bit\]"
+}
+if {[lsort -unique $zero_bits] ne [lsort $snapshot_bits]} {
+  error "freeze: A1 to A3 of the event enable of error_singular are not the zero test of the singular count"
+}
+
+# first_pending is 1 from a clk_sol reset until the next snapshot is
+# taken, and snap_data[33] carries it to clk_reg. The take is snap_ack
+# low with the synchronized request high, as for every snapshot bit.
+set ack       [register u_pass_ctrl.snap_ack]
+set request   [register u_pass_ctrl.u_snap_sync.q]
+set request_n [pin_net $request QN]
+set ack_next  [driver [pin_net $ack D]]
+expect_cell $ack_next NOR2 "next state of snap_ack"
+expect_net  $ack_next A $request_n "next state of snap_ack"
+
+proc inverter_of {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+      return [pin_net $inst Y]
+    }
+  }
+  error "freeze: no inverter on [$net getName]"
+}
+set request_q [inverter_of $request_n]
+
+# The reset term of snap_ack is active high, behind buffers. Its inverter
+# at the reset synchronizer gives the active-low reset.
+set reset [pin_net $ack_next B]
+while {[regexp {^(BUF|HB)} [[[driver $reset] getMaster] getName]]} {
+  set reset [pin_net [driver $reset] A]
+}
+set reset_n ""
+set queue [list $reset]
+while {[llength $queue] && $reset_n eq ""} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      set reset_n [pin_net $inst Y]
+      break
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend queue [pin_net $inst Y]
+    }
+  }
+}
+if {$reset_n eq ""} {
+  error "freeze: no active-low clk_sol reset at [$reset getName]"
+}
+
+set pending      [new_cell [[$ack getMaster] getName] {u_pass_ctrl.first_pending$_SDFFE_PN1P_} $ack]
+set pending_next [new_cell A2O1A1Ixp33_ASAP7_75t_R wrap_pending_next $ack]
+connect $pending      [list QN [new_net wrap_pending_n] D [new_net wrap_pending_d]]
+connect $pending_next [list A1 $request_q A2 [pin_net $ack QN] B [pin_net $pending QN] C $reset_n \
+                            Y [pin_net $pending D]]
+
+# snap_data[33] is loaded as snap_data[32]
+set solving       [register {u_pass_ctrl.snap_data[32]}]
+set solving_next  [driver [pin_net $solving D]]
+expect_cell $solving_next OAI21 "next state of snap_data[32]"
+set solving_keep  [pin_net $solving_next A2]
+set solving_hold  [driver [pin_net $solving_next B]]
+expect_cell $solving_hold NAND2 "hold term of snap_data[32]"
+set solving_value [driver [pin_net $solving_hold A]]
+expect_cell $solving_value INV "value of snap_data[32]"
+expect_net  $solving_value A [pin_net $solving QN] "value of snap_data[32]"
+
+set first       [new_cell [[$solving getMaster] getName] {u_pass_ctrl.snap_data\[33\]$_DFFE_PP_} $solving]
+set first_value [new_cell [[$solving_value getMaster] getName] wrap_first_value $solving_value]
+set first_hold  [new_cell [[$solving_hold getMaster] getName] wrap_first_hold $solving_hold]
+set first_next  [new_cell [[$solving_next getMaster] getName] wrap_first_next $solving_next]
+connect $first       [list QN [new_net wrap_first_n] D [new_net wrap_first_d]]
+connect $first_value [list A [pin_net $first QN] Y [new_net wrap_first]]
+connect $first_hold  [list A [pin_net $first_value Y] B [pin_net $solving_hold B] Y [new_net wrap_first_hold]]
+connect $first_next  [list A1 [pin_net $pending QN] A2 $solving_keep B [pin_net $first_hold Y] \
+                           Y [pin_net $first D]]
+
+set wrap_singular [new_cell NOR3xp33_ASAP7_75t_R wrap_singular_event $singular_none]
+connect $wrap_singular [list A [pin_net $first_value Y] B [pin_net $singular_event B] C [pin_net $singular_event C]]
+set singular_event_net [pin_net $singular_event Y]
+remove_cell $singular_event
+connect $wrap_singular [list Y $singular_event_net]
+puts "freeze: [llength $removed_cells] cells of the non-zero terms removed: [lsort $removed_cells]"
+
 global_connect
 puts "freeze: [llength $new_cells] cells added"
 orfs_write_db $::env(RESULTS_DIR)/5_6_freeze_edit.odb
@@ -340,7 +559,7 @@ proc clock_of {inst} {
 }
 set clock_of_net [dict create]
 
-foreach {flop reference} [list $freeze $phase $freeze_shadow $shadow $freeze_copy $valid] {
+foreach {flop reference} [list $freeze $phase $freeze_shadow $shadow $freeze_copy $valid $pending $ack $first $solving] {
   set clock [clock_of $reference]
   set best ""
   foreach leaf [register_leaves $clock] {
@@ -378,7 +597,7 @@ proc scan_next {inst} {
 }
 
 set spliced {}
-foreach flop [list $freeze $freeze_shadow $freeze_copy] {
+foreach flop [list $freeze $freeze_shadow $freeze_copy $pending $first] {
   set clock [clock_of $flop]
   lassign [$flop getLocation] fx fy
   set best ""
@@ -454,7 +673,7 @@ foreach line $base_chains {
   if {$added != 0} {
     puts "freeze: chain $chain ($clock) now has [llength $flops] flip-flops, $added more"
   }
-  foreach flop [list $freeze $freeze_shadow $freeze_copy] {
+  foreach flop [list $freeze $freeze_shadow $freeze_copy $pending $first] {
     if {[lsearch -exact $flops $flop] >= 0 && [clock_of $flop] ne $clock} {
       error "freeze: [$flop getName] is on chain $chain of $clock"
     }
