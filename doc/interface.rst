@@ -101,7 +101,8 @@ during and after a reset of clk_rx.
 ``rx_burst`` is high for one clk_rx cycle, together with word 0 of a training
 preamble (the burst word). A burst is accepted when the history is free and
 the configuration has been loaded into the clk_rx domain (``STATUS``
-bit 0). Otherwise it is counted in ``DROPPED`` and ``ERRORS.DROPPED`` is set.
+bit 0). Otherwise it is counted in ``DROPPED`` and ``ERRORS.DROPPED`` is set,
+unless a clk_rx reset follows closely (section 4.2).
 A strobe during the capture of an accepted burst is dropped in the same way.
 ``rx_burst`` is ignored while the clk_rx domain is in reset.
 
@@ -243,6 +244,11 @@ most 1 us old when it is read.
 ERRORS bits are sticky and are cleared by writing 1. SINGULAR is set when a
 solve stops on a small pivot, and DROPPED when a burst is dropped. A reset of
 the clk_rx or clk_sol domain returns its counters to 0 but sets no error bit.
+A burst that is dropped less than 70 ns before ``rst_rx_n`` falls, or a
+solve that stops on a small pivot less than 90 ns before ``rst_sol_n`` falls,
+can leave its bit clear (110 ns and 130 ns with all clocks at 100 MHz). The
+reset can clear the count before a status snapshot has carried it to the
+register block (Trainer Specification, section 6.1.6).
 
 4.3 Register port protocol
 --------------------------
@@ -276,8 +282,8 @@ the burst strobe.
 
 The clk_rx domain loses its copy of the configuration in its own reset. The
 register block sends the whole configuration again when the clk_rx domain
-leaves reset, and bursts are dropped until it has arrived
-(``STATUS.CONFIG_LOADED`` = 0).
+leaves reset, and bursts are dropped until a configuration has arrived
+(section 5.2).
 
 4.5 Tap freeze (release 1.3)
 ----------------------------
@@ -299,10 +305,12 @@ section 3.4 (2.99 us) follows. At STRIDE 1 and 2 the burst can wait for the
 previous solve to end, but its capture and that wait together stay shorter
 than a capture at STRIDE 3.
 
-The bound does not hold across a clk_sol reset in that time. The reset aborts
-the running training, and a captured burst is trained after it, so its strobe
-can come later than 4 us. A clk_rx reset during a tap transfer can repeat the
-last strobe with the same taps, as in release 1.2 (section 5.1). Such a repeat
+The bound does not hold across a clk_sol or clk_rx reset in that time. A
+clk_sol reset aborts the running training, and a captured burst is trained
+after it, so its strobe can come later than 4 us. A clk_rx reset holds the
+strobe back until the reset has ended, because ``tap_strobe`` is 0 during it
+(section 3.3). A clk_rx reset during a tap transfer can also repeat the last
+strobe with the same taps, as in release 1.2 (section 5.1). Such a repeat
 carries no new taps and is not counted in the bound.
 
 A write that clears FREEZE takes effect at the first burst strobe after its
@@ -312,9 +320,10 @@ ignored.
 The resets act on FREEZE as follows. A clk_reg reset clears FREEZE, and the
 configuration that the reset sends carries the 0 to the clk_rx domain, which
 keeps ignoring strobes until it arrives. A clk_rx reset discards the clk_rx
-copy of the configuration. Until the configuration sent after that reset
-arrives, strobes are dropped and counted whatever the value of FREEZE, and
-from then on FREEZE applies again. A clk_sol reset does not change FREEZE.
+copy of the configuration. Until a configuration arrives after that reset
+(section 5.2), strobes are dropped and counted whatever the value of FREEZE,
+and from then on FREEZE applies again. A clk_sol reset does not change
+FREEZE.
 
 5. Resets
 =========
@@ -336,10 +345,14 @@ Reset          Effect
 =============  ==============================================================
 ``rst_rx_n``   Any capture is aborted, and the burst is neither trained nor
                counted. A training that is already running is unaffected.
-               CAPTURED and DROPPED return to 0. The configuration is sent
-               again after the reset, and bursts are dropped until it has
-               arrived. A tap transfer that was in flight completes after
-               the reset and can repeat the last strobe with the same taps.
+               A captured burst that waits for the running solve is
+               discarded, unless clk_sol takes the history within a few
+               cycles of the reset, and then it is trained. CAPTURED and
+               DROPPED return to 0. The configuration is sent again after
+               the reset, and bursts are dropped until a configuration has
+               arrived (section 5.2). A tap transfer that was in flight
+               completes after the reset and can repeat the last strobe
+               with the same taps.
 ``rst_sol_n``  A running training is aborted and sends no taps. A tap
                transfer in flight either completes with the whole tap set
                or is not made. A captured burst whose training had not
@@ -374,9 +387,12 @@ The single rule of 50 ns covers all three.
 After a reset ends, the first access is accepted as follows. A register
 request is served as soon as the clk_reg domain has left reset. A burst strobe
 in the first clk_rx cycles after ``rst_rx_n`` rises is ignored while the
-domain is still in reset (4 cycles) and then dropped until the configuration
-has arrived. A burst strobe in the first clk_rx cycle after ``rst_sol_n``
-rises is accepted, and the burst is trained once clk_sol has left reset.
+domain is still in reset (4 cycles) and then dropped until a configuration
+has arrived. A load that was in flight when the reset began arrives at the
+first active edge (the fifth after ``rst_rx_n`` rises), and a strobe from
+that edge on can be accepted with its values. A burst strobe in the first
+clk_rx cycle after ``rst_sol_n`` rises is accepted, and the burst is trained
+once clk_sol has left reset.
 
 6. Ordering
 ===========
@@ -396,7 +412,8 @@ Burst strobe after a write that changes FREEZE     judged on the old or the new 
 and before ``STATUS.CONFIG_LOADED`` reads 1        free (release 1.3)
 Write that sets FREEZE while a burst is captured   the burst is trained and its taps are strobed
 or trained                                         (release 1.3, section 4.5)
-Two tap sets ready before the first is strobed     cannot occur: a solve takes longer than a transfer
+Two tap sets ready before the first is strobed     both are strobed after the reset, in order, a few
+(a clk_rx reset that outlasts the next training)   clk_rx cycles apart
 Read of a counter while it changes                 returns the old or the new value; the order is free
 Write of 1 to an ERRORS bit in the cycle it is     the bit stays set
 set again

@@ -1088,6 +1088,24 @@ while ``rx_ready`` is low, a burst that is dropped during the configuration
 reload after a clk_rx reset sets ``ERRORS.DROPPED`` even when the count comes
 back to its old value.
 
+A reset of clk_rx or clk_sol can clear a count before a snapshot has carried
+it, and the event then sets no error bit. The far side takes its next
+snapshot at most one snapshot period after the event. An rx snapshot still
+sets its bit once the first stage of the acknowledge synchronizer has sampled
+it, at most one clk_reg period later, because capture holds its snapshot
+through the reset. Pass control reloads its held snapshot during its reset,
+with counts of 0. A sol snapshot therefore counts only if the copy has loaded
+it before the reset acts, at most three clk_reg periods after the far side
+took it. An event can be lost when the reset of its domain follows it by less
+than the bound listed below.
+
+============  ==============  ===================  ===================
+Bit           Reset           Functional clocks    All clocks 100 MHz
+============  ==============  ===================  ===================
+``DROPPED``   ``rst_rx_n``    70 ns                110 ns
+``SINGULAR``  ``rst_sol_n``   90 ns                130 ns
+============  ==============  ===================  ===================
+
 The first snapshot from each side after a clk_reg reset only fills the copy,
 because its counts were made before the reset. A drop or a singular solve that
 happens between the clk_reg reset and that first snapshot (at most about
