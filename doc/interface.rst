@@ -14,9 +14,10 @@ request/acknowledge register port. This document gives everything that is
 visible at the ports. The internal design is in the Multihull-VNLE Trainer
 Specification.
 
-Release 1.3 adds the tap freeze bit ``CONFIG.FREEZE`` and changes nothing else
-at the ports. Text that applies to release 1.3 alone says so, and everything
-else holds for both releases.
+Release 1.3 adds the tap freeze bit ``CONFIG.FREEZE`` and sets the ``ERRORS``
+bits also on the event that wraps a count to 0 (section 4.2). Nothing else
+changes at the ports. Text that applies to release 1.3 alone says so, and
+everything else holds for both releases.
 
 1. Ports
 ========
@@ -102,7 +103,8 @@ during and after a reset of clk_rx.
 preamble (the burst word). A burst is accepted when the history is free and
 the configuration has been loaded into the clk_rx domain (``STATUS``
 bit 0). Otherwise it is counted in ``DROPPED`` and ``ERRORS.DROPPED`` is set,
-unless a clk_rx reset follows closely (section 4.2).
+unless a clk_rx reset follows closely or, in release 1.2, the drop wraps
+``DROPPED`` to 0 (section 4.2).
 A strobe during the capture of an accepted burst is dropped in the same way.
 ``rx_burst`` is ignored while the clk_rx domain is in reset.
 
@@ -242,8 +244,10 @@ snapshots that the register block refreshes continuously. A snapshot is at
 most 1 us old when it is read.
 
 ERRORS bits are sticky and are cleared by writing 1. SINGULAR is set when a
-solve stops on a small pivot, and DROPPED when a burst is dropped. A reset of
-the clk_rx or clk_sol domain returns its counters to 0 but sets no error bit.
+solve stops on a small pivot, and DROPPED when a burst is dropped. Release
+1.2 sets no bit for the drop that wraps ``DROPPED`` from 65,535 to 0, nor for
+every 65,536th small-pivot stop after a clk_sol reset. A reset of the clk_rx
+or clk_sol domain returns its counters to 0 but sets no error bit.
 A burst that is dropped less than 70 ns before ``rst_rx_n`` falls, or a
 solve that stops on a small pivot less than 90 ns before ``rst_sol_n`` falls,
 can leave its bit clear (110 ns and 130 ns with all clocks at 100 MHz). The

@@ -40,6 +40,11 @@ Chain report of the ECO, flush and four-state   ``make scan-flush-freeze``,
 check of release 1.3                            ``make xprop-freeze``
 Hand-off views of the ECO's database            ``make handoff``
 Hold-buffer count from the stage databases      ``make hold-table``
+``ERRORS.DROPPED`` and ``ERRORS.SINGULAR`` are  register unit bench on the
+also set by the event that wraps a count from   patched RTL: each count
+65,535 to 0, with ``snap_first`` of pass        wrapped, resets alone and
+control marking the first sol snapshot after a  together
+clk_sol reset (``eco/rtl.patch``)
 ==============================================  ==============================
 
 1.2 Known Limitations

@@ -20,10 +20,11 @@ The block is one flat level, ``vnle_trainer``, in ASAP7 with 7.5-track RVT,
 LVT and SLVT cells and ten kit register-file macros.
 
 Release 1.3 adds the tap freeze bit ``CONFIG.FREEZE``, which lets software
-hold the taps of a port while its bursts go on. It is made as a functional ECO
-on the routed database of release 1.2, which gains three flip-flops and a
-few gates. Text that applies to release 1.3 alone says so, and everything else
-holds for both releases.
+hold the taps of a port while its bursts go on, and sets the sticky error bits
+also on the event that wraps a count to 0 (section 6.1.6). Both are made as a
+functional ECO on the routed database of release 1.2 (section 15). Text that
+applies to release 1.3 alone says so, and everything else holds for both
+releases.
 
 1. Clocks, Resets and Modes
 ===========================
@@ -603,17 +604,24 @@ Bits     Field               Meaning
 32       ``solving``         a solve runs (``solver_start`` to ``done``)
 =======  ==================  ===========================================
 
+In release 1.3 pass control also drives ``snap_first`` beside the snapshot.
+The register is set by reset and cleared at the edge where ``snap_ack``
+falls, so it is 1 from a clk_sol reset until the end of the first snapshot
+handshake after it. It is steady while ``snap_ack`` is high, except that a
+clk_sol reset sets it, and the register block reads it with the snapshot as
+``sol_snap_first`` (section 6.1.6).
+
 4.9 Reset
 ---------
 
 A clk_sol reset clears ``owned``, the read counters, the write enables,
 ``solver_start``, ``solving``, the counters and ``snap_ack``, and it sets the
-armed flag. A training in progress is aborted and starts no solve. The
-regressor and lane flags (``valid``, ``first``, ``last`` in every stage) are
-cleared, and the lane clock gate is open during reset. Term, product,
-accumulator and result registers, the bank write data, ``solver_loading`` and
-the snapshot register have no reset, because every one is loaded before it is
-used.
+armed flag and, in release 1.3, ``snap_first``. A training in progress is
+aborted and starts no solve. The regressor and lane flags (``valid``,
+``first``, ``last`` in every stage) are cleared, and the lane clock gate is
+open during reset. Term, product, accumulator and result registers, the bank
+write data, ``solver_loading`` and the snapshot register have no reset,
+because every one is loaded before it is used.
 
 4.10 Size and logic depth
 -------------------------
@@ -957,8 +965,10 @@ configuration shadow that is copied to the clk_rx domain, a copy of the
 latest status snapshot from each of clk_rx and clk_sol, and the two sticky
 error bits. Every level that enters from another clock passes through its own
 ``vnle_sync`` instance (``rx_ready``, ``cfg_ack``, ``rx_snap_ack`` and
-``sol_snap_ack``). The shadow has no reset. Every other register of the unit
-is reset synchronously by ``rst_n``.
+``sol_snap_ack``). In release 1.3 the unit also takes ``sol_snap_first``
+from pass control, which it reads with the sol snapshot and does not
+synchronize (section 6.1.6). The shadow has no reset. Every other register of
+the unit is reset synchronously by ``rst_n``.
 
 6.1.2 Register map
 ~~~~~~~~~~~~~~~~~~
@@ -1081,12 +1091,22 @@ are 0. ``STATUS`` bits 1 to 3 and the three counter registers read the copies.
 ~~~~~~~~~~~~~~~~~~~
 
 ``ERRORS.DROPPED`` is set when a new rx snapshot carries a dropped count that
-differs from the copy and is not 0. ``ERRORS.SINGULAR`` follows the same rule
-with the singular count of the sol snapshot. A count that returns to 0 in a
-reset of its domain therefore sets nothing. Because the clk_rx copy is cleared
-while ``rx_ready`` is low, a burst that is dropped during the configuration
-reload after a clk_rx reset sets ``ERRORS.DROPPED`` even when the count comes
-back to its old value.
+differs from the copy, so the drop that wraps the count from 65,535 to 0 sets
+it too. A clk_rx reset sets nothing, because the clk_rx copy is held at 0
+while the synchronized ``rx_ready`` is low and the count is 0 when the domain
+leaves reset. The first snapshot after the reset is compared with 0, so a
+burst that is dropped during the configuration reload sets
+``ERRORS.DROPPED`` even when the count comes back to its old value.
+
+``ERRORS.SINGULAR`` is set when a new sol snapshot carries a singular count
+that differs from the copy, unless ``sol_snap_first`` is 1. A clk_sol reset
+leaves the copy as it is. From that reset until the end of the first snapshot
+handshake after it, ``sol_snap_first`` is 1, and a sol snapshot that arrives
+in that time only fills the copy.
+
+In release 1.2 either bit needs a count that differs from the copy and is not
+0, without ``sol_snap_first``, so the drop or the singular solve that wraps
+its count to 0 sets nothing.
 
 A reset of clk_rx or clk_sol can clear a count before a snapshot has carried
 it, and the event then sets no error bit. The far side takes its next
@@ -1094,10 +1114,11 @@ snapshot at most one snapshot period after the event. An rx snapshot still
 sets its bit once the first stage of the acknowledge synchronizer has sampled
 it, at most one clk_reg period later, because capture holds its snapshot
 through the reset. Pass control reloads its held snapshot during its reset,
-with counts of 0. A sol snapshot therefore counts only if the copy has loaded
-it before the reset acts, at most three clk_reg periods after the far side
-took it. An event can be lost when the reset of its domain follows it by less
-than the bound listed below.
+with counts of 0, and in release 1.3 the reset also sets ``snap_first``. A
+sol snapshot therefore counts only if the copy has loaded it before the reset
+acts, at most three clk_reg periods after the far side took it. An event can
+be lost when the reset of its domain follows it by less than the bound listed
+below.
 
 ============  ==============  ===================  ===================
 Bit           Reset           Functional clocks    All clocks 100 MHz
@@ -1240,7 +1261,8 @@ Reset          Effect
                queues a configuration load. ``tap_strobe`` and ``tap_ack`` fall
                and a waiting tap request is answered again after the reset.
 ``rst_sol_n``  ``tap_req`` and pending fall. The sol snapshot keeps its last
-               value until clk_sol answers again with its counts at 0.
+               value until clk_sol answers again with its counts at 0. In
+               release 1.3 that answer only fills the copy (section 6.1.6).
 =============  ===================================================================
 
 6.3.4 Verification
