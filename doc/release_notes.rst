@@ -41,10 +41,10 @@ check of release 1.3                            ``make xprop-freeze``
 Hand-off views of the ECO's database            ``make handoff``
 Hold-buffer count from the stage databases      ``make hold-table``
 ``ERRORS.DROPPED`` and ``ERRORS.SINGULAR`` are  register unit bench on the
-also set by the event that wraps a count from   patched RTL: each count
-65,535 to 0, with ``snap_first`` of pass        wrapped, resets alone and
-control marking the first sol snapshot after a  together
-clk_sol reset (``eco/rtl.patch``)
+also set by the event that wraps a count from   patched RTL, each count
+65,535 to 0, with bit 33 of the sol snapshot    wrapped, resets alone and
+marking the first snapshot after a clk_sol      together
+reset (``eco/rtl.patch``)                       (``make units-freeze``)
 ==============================================  ==============================
 
 1.2 Known Limitations

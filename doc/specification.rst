@@ -602,21 +602,19 @@ Bits     Field               Meaning
 15:0     ``trained``         solves finished without a small pivot
 31:16    ``singular_count``  solves stopped on a small pivot
 32       ``solving``         a solve runs (``solver_start`` to ``done``)
+33       ``first_pending``   release 1.3: first snapshot since a reset
 =======  ==================  ===========================================
 
-In release 1.3 pass control also drives ``snap_first`` beside the snapshot.
-The register is set by reset and cleared at the edge where ``snap_ack``
-falls, so it is 1 from a clk_sol reset until the end of the first snapshot
-handshake after it. It is steady while ``snap_ack`` is high, except that a
-clk_sol reset sets it, and the register block reads it with the snapshot as
-``sol_snap_first`` (section 6.1.6).
+In release 1.3, ``first_pending`` is set by reset and cleared when a
+snapshot is taken, so bit 33 is 1 in exactly the first snapshot after a
+clk_sol reset (section 6.1.6).
 
 4.9 Reset
 ---------
 
 A clk_sol reset clears ``owned``, the read counters, the write enables,
 ``solver_start``, ``solving``, the counters and ``snap_ack``, and it sets the
-armed flag and, in release 1.3, ``snap_first``. A training in progress is
+armed flag and, in release 1.3, ``first_pending``. A training in progress is
 aborted and starts no solve. The regressor and lane flags (``valid``,
 ``first``, ``last`` in every stage) are cleared, and the lane clock gate is
 open during reset. Term, product, accumulator and result registers, the bank
@@ -965,9 +963,7 @@ configuration shadow that is copied to the clk_rx domain, a copy of the
 latest status snapshot from each of clk_rx and clk_sol, and the two sticky
 error bits. Every level that enters from another clock passes through its own
 ``vnle_sync`` instance (``rx_ready``, ``cfg_ack``, ``rx_snap_ack`` and
-``sol_snap_ack``). In release 1.3 the unit also takes ``sol_snap_first``
-from pass control, which it reads with the sol snapshot and does not
-synchronize (section 6.1.6). The shadow has no reset. Every other register of
+``sol_snap_ack``). The shadow has no reset. Every other register of
 the unit is reset synchronously by ``rst_n``.
 
 6.1.2 Register map
@@ -1099,14 +1095,13 @@ burst that is dropped during the configuration reload sets
 ``ERRORS.DROPPED`` even when the count comes back to its old value.
 
 ``ERRORS.SINGULAR`` is set when a new sol snapshot carries a singular count
-that differs from the copy, unless ``sol_snap_first`` is 1. A clk_sol reset
-leaves the copy as it is. From that reset until the end of the first snapshot
-handshake after it, ``sol_snap_first`` is 1, and a sol snapshot that arrives
-in that time only fills the copy.
+that differs from the copy, unless the snapshot is the first after a clk_sol
+reset (bit 33, section 4.8). A clk_sol reset leaves the copy as it is, and
+that first snapshot only fills it.
 
 In release 1.2 either bit needs a count that differs from the copy and is not
-0, without ``sol_snap_first``, so the drop or the singular solve that wraps
-its count to 0 sets nothing.
+0, and the sol snapshot has no bit 33, so the drop or the singular solve that
+wraps its count to 0 sets nothing.
 
 A reset of clk_rx or clk_sol can clear a count before a snapshot has carried
 it, and the event then sets no error bit. The far side takes its next
@@ -1114,9 +1109,9 @@ snapshot at most one snapshot period after the event. An rx snapshot still
 sets its bit once the first stage of the acknowledge synchronizer has sampled
 it, at most one clk_reg period later, because capture holds its snapshot
 through the reset. Pass control reloads its held snapshot during its reset,
-with counts of 0, and in release 1.3 the reset also sets ``snap_first``. A
-sol snapshot therefore counts only if the copy has loaded it before the reset
-acts, at most three clk_reg periods after the far side took it. An event can
+with counts of 0. A sol snapshot therefore counts only if the copy has loaded
+it before the reset acts, at most three clk_reg periods after the far side
+took it. An event can
 be lost when the reset of its domain follows it by less than the bound listed
 below.
 
