@@ -138,18 +138,19 @@ final:     $(STAMPS)/final.done
 # the ECO's equivalence check.
 FREEZE_DIR     := $(CURDIR)/build/freeze
 FREEZE_SRC     := $(FREEZE_DIR)/src
-FREEZE_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+FREEZE_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch eco/tests.patch)
 FREEZE_RTL      = $(sort $(wildcard $(FREEZE_SRC)/rtl/*.sv))
 FREEZE_RESULTS := $(FLOW_DIR)/results/asap7/vnle_trainer/freeze
 FREEZE_ORFS     = $(ORFS) FLOW_VARIANT=freeze RTL_FILES="$(FREEZE_RTL)"
 
 $(STAMPS)/freeze_sources.hash: FORCE
-	scripts/stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(FREEZE_PATCHES)
+	scripts/stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv tests/infra/*) $(FREEZE_PATCHES)
 
 $(FREEZE_SRC)/done: $(STAMPS)/freeze_sources.hash
 	rm -rf $(FREEZE_SRC)
-	mkdir -p $(FREEZE_SRC)
+	mkdir -p $(FREEZE_SRC)/tests
 	cp -r rtl tb $(FREEZE_SRC)/
+	cp -r tests/infra $(FREEZE_SRC)/tests/
 	for patch in $(FREEZE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FREEZE_SRC) < $$patch; done
 	touch $@
 
@@ -274,6 +275,31 @@ units:
 	tests/engine/run.sh
 	tests/infra/run.sh verilator
 
+# Unit testbenches of the register, tap and wrapper units on the ECO's
+# sources, and on a copy whose compares still carry the non-zero terms
+# of release 1.2, where the wrap tests must fail.
+FREEZE_BAD_SRC := $(FREEZE_DIR)/bad/src
+
+units-freeze: $(FREEZE_SRC)/done
+	INFRA_BUILD=$(CURDIR)/build/infra-freeze $(FREEZE_SRC)/tests/infra/run.sh verilator
+
+units-freeze-bad: $(FREEZE_SRC)/done
+	rm -rf $(FREEZE_BAD_SRC)
+	mkdir -p $(FREEZE_BAD_SRC)
+	cp -r $(FREEZE_SRC)/rtl $(FREEZE_SRC)/tb $(FREEZE_SRC)/tests $(FREEZE_BAD_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(FREEZE_BAD_SRC) < tests/cases/regs_wrap_bad.patch
+	if INFRA_BUILD=$(CURDIR)/build/infra-freeze-bad $(FREEZE_BAD_SRC)/tests/infra/run.sh verilator \
+	     > build/infra-freeze-bad.log 2>&1; then \
+	  echo "units-freeze-bad: the compares of release 1.2 passed the wrap tests"; exit 1; \
+	fi
+	for run in run run_slow_clocks; do \
+	  for label in "dropped count wrapped to 0" "singular count wrapped to 0"; do \
+	    grep -q "^ERROR [0-9]*: $$label:" build/infra-freeze-bad/verilator/tb_regs/$$run.log \
+	      || { echo "units-freeze-bad: $$run missed '$$label'"; exit 1; }; \
+	  done; \
+	done
+	echo "units-freeze-bad: both wrap tests fail on the compares of release 1.2"
+
 # No control output unknown after reset, four-state (Icarus)
 xprop:
 	tests/xprop/run.sh rtl build/xprop
@@ -321,7 +347,7 @@ early: global-place
 # passed once over every goal, that is after the bench and coverage runs.
 CI_FLOW   := global-place early check-floorplan check-floorplan-bad check-scan-ports check-scan-ports-bad \
              check-outline-bad
-CI_BESIDE := model xprop xprop-freeze bench mutants coverage bench-freeze
+CI_BESIDE := model xprop xprop-freeze units-freeze units-freeze-bad bench mutants coverage bench-freeze
 ci:
 	status=0; \
 	$(MAKE) -j2 -k --no-print-directory NUM_CORES=4 SIGNOFF_CORES=4 $(CI_FLOW) & flow=$$!; \
@@ -398,24 +424,44 @@ clock-gates-bad:
 
 # Everything from a clean checkout to GDS, the sign-off run, then the
 # project's scripts; every step runs even when an earlier one fails.
-# Release 1.2 first, then the freeze ECO on its final database, each
-# with its own configuration, measurements, scan flush and four-state run.
+# Release 1.2 and the ECO on its final database each have their own
+# configuration, measurements, scan flush and four-state run. The two
+# lists are independent, so make -j2 runs release 1.2's while the ECO is
+# built. Each writes its exit status, and signoff fails if either failed.
 FREEZE_CONFIG      := signoff/vnle_trainer_freeze.toml
 FREEZE_SIGNOFF_OUT ?= build/signoff-freeze
 FREEZE_MEASURE_DIR ?= build/measure-freeze
 FREEZE_DB          := $(FREEZE_RESULTS)/6_final.odb
+SIGNOFF_STATUS     := build/signoff-status
 
-signoff: final freeze freeze-synth
+.PHONY: signoff-base signoff-freeze units-freeze units-freeze-bad
+signoff-base: final
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/base
+
+signoff-freeze: freeze freeze-synth
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
 	signoff run $(FREEZE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(FREEZE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory measure FINAL_DB=$(FREEZE_DB) SIGNOFF_OUT=$(FREEZE_SIGNOFF_OUT) \
 	  MEASURE_DIR=$(FREEZE_MEASURE_DIR) || status=1; \
 	$(MAKE) --no-print-directory scan-flush-freeze || status=1; \
 	$(MAKE) --no-print-directory xprop-freeze || status=1; \
+	$(MAKE) --no-print-directory units-freeze || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/freeze
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-base signoff-freeze || status=1; \
+	for list in base freeze; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$list 2>/dev/null)" = 0 || { echo "signoff: the $$list list failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # ======================================================================

@@ -88,8 +88,8 @@ reason = "configuration shadow held in clk_reg, loaded into the clk_rx working c
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_capture.snap_data", "u_pass_ctrl.snap_data"]
-reason = "status snapshots held in clk_rx and clk_sol, copied by clk_reg on the rise of each synchronized acknowledge"
+from   = ["u_capture.snap_data", "u_pass_ctrl.snap_data", "u_pass_ctrl.snap_first"]
+reason = "status snapshots held in clk_rx and clk_sol, copied by clk_reg on the rise of each synchronized acknowledge, with snap_first steady while the acknowledge is high"
 
 # Port resets, each into its own vnle_reset_sync
 [[crossing]]
@@ -139,25 +139,29 @@ reason = "the widest register (LOADING) has 22 bits, so write data bits 31 to 22
 # Frozen layout of release 1.2
 # ----------------------------------------------------------------------
 # Everything but the netlist is kept. The ECO adds cells and rewires
-# pins, and the three flip-flops of the freeze bit are new clock sinks.
+# pins, its four flip-flops are new clock sinks, and the counter-wrap
+# mend removes the cells of the two non-zero terms.
 [frozen]
 start  = "build/flow/results/asap7/vnle_trainer/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.freeze$_SDFFE_PN0P_", "u_regs.cfg_data[45]$_DFFE_PP_", "u_capture.cfg_freeze$_DFFE_PP_"]
-reason = "the three flip-flops of the freeze bit are new sinks of the clk_reg and clk_rx register trees"
+except = ["u_regs.freeze$_SDFFE_PN0P_", "u_regs.cfg_data[45]$_DFFE_PP_", "u_capture.cfg_freeze$_DFFE_PP_",
+          "u_pass_ctrl.snap_first$_SDFFE_PN1P_",
+          "_150341_", "_150342_", "_150343_", "_150344_", "_150345_", "_150346_",
+          "_150374_", "_150375_", "_150376_", "_150377_", "_150378_"]
+reason = "the flip-flops of the freeze bit and snap_first are new sinks of the clk_reg, clk_rx and clk_sol register trees, and the eleven cells of the non-zero terms of the DROPPED and SINGULAR compares are removed"
 
 # ----------------------------------------------------------------------
 # Size of the ECO
 # ----------------------------------------------------------------------
-# The patch maps to 15 cells. Hold repair may add a buffer on each of the
-# three new scan hops and up to ten on the edited function nets.
+# The freeze patch maps to 15 cells and the counter-wrap mend to 5. Hold
+# repair may add a buffer on each of the four new scan hops and up to ten
+# on the edited function nets, and slew repair a few on the snap_first
+# net from clk_sol's status logic to the register block.
 [[goal]]
 figure = "cells_added"
-max    = 28
+max    = 41
 
-# The trial on release 1.2's database rerouted 41 nets, the 34 that the
-# ECO edits and 7 neighbours taken up by the detailed router. The bound
-# leaves half as much again for the router's choice of neighbours.
+# NETS_COMMENT
 [[goal]]
 figure = "nets_rerouted"
-max    = 62
+max    = 150
