@@ -2585,8 +2585,9 @@ activity comes from a simulation without cell delays.
 15. Functional ECO of Release 1.3
 =================================
 
-Release 1.3 adds ``CONFIG.FREEZE`` to release 1.2's routed block without
-running the flow again. The RTL change is the patch ``eco/rtl.patch``, and
+Release 1.3 adds ``CONFIG.FREEZE`` to release 1.2's routed block, and sets
+the sticky error bits on the event that wraps a count to 0, without running
+the flow again. The RTL change is the patch ``eco/rtl.patch``, and
 its synthesis with the flow's settings is the reference of sign-off's
 equivalence check. ``flow/freeze_edit.tcl`` makes the same change on release
 1.2's final database (``make freeze``), and the flow's final stage then fills,
@@ -2602,18 +2603,26 @@ gate that it copies or rewires. The new flip-flops take the next-state logic
 of a register of the same kind, built from the same cells, as listed in the
 table below.
 
-===========================  ========  ==========================================  =====
-Register                     Clock     Next-state logic copied from                Cells
-===========================  ========  ==========================================  =====
-``u_regs.freeze``            clk_reg   ``phase[0]``, with ``reg_wdata[16]``        3
-``u_regs.cfg_data[45]``      clk_reg   ``cfg_data[44]``, loading ``freeze``        4
-``u_capture.cfg_freeze``     clk_rx    ``cfg_loading[21]``                         3
-===========================  ========  ==========================================  =====
+=============================  =======  ============================================  =====
+Register                       Clock    Next-state logic copied from                  Cells
+=============================  =======  ============================================  =====
+``u_regs.freeze``              clk_reg  ``phase[0]``, with ``reg_wdata[16]``          3
+``u_regs.cfg_data[45]``        clk_reg  ``cfg_data[44]``, loading ``freeze``          4
+``u_capture.cfg_freeze``       clk_rx   ``cfg_loading[21]``                           3
+``u_pass_ctrl.snap_data[33]``  clk_sol  ``snap_data[32]``, loading ``first_pending``  4
+=============================  =======  ============================================  =====
 
 The burst strobe reaches ``accept`` and ``drop`` through an OR2 that holds it
 off while the valid working copy is frozen (2 cells). A CONFIG read with
-FREEZE set clears the hold term of ``reg_rdata[16]`` (3 cells). The ECO adds
-15 cells and removes or resizes none.
+FREEZE set clears the hold term of ``reg_rdata[16]`` (3 cells).
+
+``u_pass_ctrl.first_pending`` has no register of its kind to copy. Its next
+state is one A2O1A1I on the synchronized snapshot request, ``snap_ack`` and
+the clk_sol reset (2 cells with the flip-flop). The event
+term of each error bit is rebuilt without its zero test. An OR3 takes the
+place of the OR4 of ``error_dropped`` and a NOR3 with snapshot bit 33 that of
+the AOI311 of ``error_singular``, and the eleven cells that only the two zero
+tests used are removed. The ECO adds 23 cells, removes 11 and resizes none.
 
 15.2 Placement, Clock and Scan
 ------------------------------
@@ -2626,8 +2635,9 @@ without a clock gate and holding no K5 product register. Each is spliced into
 a chain of its own domain after the nearest flip-flop whose output feeds the
 next scan input directly, and the script traces every chain from ``scan_in``
 to ``scan_out`` and writes the chain report again. ``freeze`` and
-``cfg_data[45]`` lengthen the clk_reg chain 23 to 202 flip-flops and
-``cfg_freeze`` a clk_rx chain to 419.
+``cfg_data[45]`` lengthen the clk_reg chain 23 to 202 flip-flops,
+``cfg_freeze`` a clk_rx chain to 419, and ``first_pending`` and
+``snap_data[33]`` two clk_sol chains to 424.
 
 15.3 Repair and Routing
 -----------------------
