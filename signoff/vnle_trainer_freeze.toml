@@ -88,8 +88,8 @@ reason = "configuration shadow held in clk_reg, loaded into the clk_rx working c
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_capture.snap_data", "u_pass_ctrl.snap_data", "u_pass_ctrl.snap_first"]
-reason = "status snapshots held in clk_rx and clk_sol, copied by clk_reg on the rise of each synchronized acknowledge, with snap_first steady while the acknowledge is high"
+from   = ["u_capture.snap_data", "u_pass_ctrl.snap_data"]
+reason = "status snapshots held in clk_rx and clk_sol, copied by clk_reg on the rise of each synchronized acknowledge"
 
 # Port resets, each into its own vnle_reset_sync
 [[crossing]]
@@ -145,10 +145,10 @@ reason = "the widest register (LOADING) has 22 bits, so write data bits 31 to 22
 start  = "build/flow/results/asap7/vnle_trainer/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.freeze$_SDFFE_PN0P_", "u_regs.cfg_data[45]$_DFFE_PP_", "u_capture.cfg_freeze$_DFFE_PP_",
-          "u_pass_ctrl.snap_first$_SDFFE_PN1P_",
+          "u_pass_ctrl.first_pending$_SDFFE_PN1P_", "u_pass_ctrl.snap_data[33]$_DFFE_PP_",
           "_150341_", "_150342_", "_150343_", "_150344_", "_150345_", "_150346_",
           "_150374_", "_150375_", "_150376_", "_150377_", "_150378_"]
-reason = "the flip-flops of the freeze bit and snap_first are new sinks of the clk_reg, clk_rx and clk_sol register trees, and the eleven cells of the non-zero terms of the DROPPED and SINGULAR compares are removed"
+reason = "the flip-flops of the freeze bit, first_pending and snapshot bit 33 are new sinks of the clk_reg, clk_rx and clk_sol register trees, and the eleven cells of the non-zero terms of the DROPPED and SINGULAR compares are removed"
 
 # ----------------------------------------------------------------------
 # Size of the ECO
