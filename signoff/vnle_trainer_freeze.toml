@@ -161,7 +161,9 @@ reason = "the flip-flops of the freeze bit, first_pending and snapshot bit 33 ar
 figure = "cells_added"
 max    = 41
 
-# NETS_COMMENT
+# The ECO on run 14's build of release 1.2 rewired 88 nets, and the
+# detailed router took up 20 neighbours, 108 in all. The bound leaves
+# about 40% more for the router's choice of neighbours.
 [[goal]]
 figure = "nets_rerouted"
 max    = 150
