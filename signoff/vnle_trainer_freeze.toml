@@ -153,10 +153,10 @@ reason = "the flip-flops of the freeze bit, first_pending and snapshot bit 33 ar
 # ----------------------------------------------------------------------
 # Size of the ECO
 # ----------------------------------------------------------------------
-# The freeze patch maps to 15 cells and the counter-wrap mend to 5. Hold
-# repair may add a buffer on each of the four new scan hops and up to ten
-# on the edited function nets, and slew repair a few on the snap_first
-# net from clk_sol's status logic to the register block.
+# The freeze patch maps to 15 cells and the counter-wrap mend to 8. Hold
+# repair may add a buffer on each of the five new scan hops and up to ten
+# on the edited function nets, and slew repair up to three on the net of
+# snapshot bit 33 into the register block.
 [[goal]]
 figure = "cells_added"
 max    = 41
