@@ -12,9 +12,9 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 
-# The ECO's cells by name: its gates, and the three flip-flops of the
-# freeze bit under their register names
-set pattern {^(freeze_|u_regs\.freeze\$|u_regs\.cfg_data\\\[45\\\]\$|u_capture\.cfg_freeze\$)}
+# The ECO's cells by name: its gates, the three flip-flops of the freeze
+# bit and the two of the counter-wrap mend under their register names
+set pattern {^(freeze_|wrap_|u_regs\.freeze\$|u_regs\.cfg_data\\\[45\\\]\$|u_capture\.cfg_freeze\$|u_pass_ctrl\.first_pending\$|u_pass_ctrl\.snap_data\\\[33\\\]\$)}
 set cells {}
 foreach inst [$block getInsts] {
   if {[regexp $pattern [$inst getName]]} {
