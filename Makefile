@@ -144,13 +144,13 @@ FREEZE_RESULTS := $(FLOW_DIR)/results/asap7/vnle_trainer/freeze
 FREEZE_ORFS     = $(ORFS) FLOW_VARIANT=freeze RTL_FILES="$(FREEZE_RTL)"
 
 $(STAMPS)/freeze_sources.hash: FORCE
-	scripts/stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv tests/infra/*) $(FREEZE_PATCHES)
+	scripts/stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv tests/infra/* tests/engine/*) $(FREEZE_PATCHES)
 
 $(FREEZE_SRC)/done: $(STAMPS)/freeze_sources.hash
 	rm -rf $(FREEZE_SRC)
 	mkdir -p $(FREEZE_SRC)/tests
 	cp -r rtl tb $(FREEZE_SRC)/
-	cp -r tests/infra $(FREEZE_SRC)/tests/
+	cp -r tests/infra tests/engine $(FREEZE_SRC)/tests/
 	for patch in $(FREEZE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FREEZE_SRC) < $$patch; done
 	touch $@
 
@@ -275,19 +275,23 @@ units:
 	tests/engine/run.sh
 	tests/infra/run.sh verilator
 
-# Unit testbenches of the register, tap and wrapper units on the ECO's
-# sources, and on a copy whose compares still carry the non-zero terms
-# of release 1.2, where the wrap tests must fail.
+# Unit testbenches of the register, tap and wrapper units and of the
+# correlation engine on the ECO's sources. The bad copy keeps the compares
+# of release 1.2, where the wrap tests must fail, and holds first_pending
+# at 0, where the engine's first snapshot check must fail. The engine
+# bench writes into the build folder of the copy it runs from.
 FREEZE_BAD_SRC := $(FREEZE_DIR)/bad/src
 
 units-freeze: $(FREEZE_SRC)/done
 	INFRA_BUILD=$(CURDIR)/build/infra-freeze $(FREEZE_SRC)/tests/infra/run.sh verilator
+	$(FREEZE_SRC)/tests/engine/run.sh
 
 units-freeze-bad: $(FREEZE_SRC)/done
 	rm -rf $(FREEZE_BAD_SRC)
 	mkdir -p $(FREEZE_BAD_SRC)
 	cp -r $(FREEZE_SRC)/rtl $(FREEZE_SRC)/tb $(FREEZE_SRC)/tests $(FREEZE_BAD_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(FREEZE_BAD_SRC) < tests/cases/regs_wrap_bad.patch
+	patch -p1 --no-backup-if-mismatch -d $(FREEZE_BAD_SRC) < tests/cases/first_pending_bad.patch
 	if INFRA_BUILD=$(CURDIR)/build/infra-freeze-bad $(FREEZE_BAD_SRC)/tests/infra/run.sh verilator \
 	     > build/infra-freeze-bad.log 2>&1; then \
 	  echo "units-freeze-bad: the compares of release 1.2 passed the wrap tests"; exit 1; \
@@ -299,6 +303,14 @@ units-freeze-bad: $(FREEZE_SRC)/done
 	  done; \
 	done
 	echo "units-freeze-bad: both wrap tests fail on the compares of release 1.2"
+	if $(FREEZE_BAD_SRC)/tests/engine/run.sh 1 24 > build/engine-freeze-bad.log 2>&1; then \
+	  echo "units-freeze-bad: the engine bench passed with first_pending held at 0"; exit 1; \
+	fi
+	for label in "snapshot first flag 0, expected 1" "0 snapshots flagged first after 3 clk_sol resets"; do \
+	  grep -q "^ERROR [0-9]* $$label$$" $(FREEZE_BAD_SRC)/build/engine/run_icarus_24_1.log \
+	    || { echo "units-freeze-bad: the engine bench missed '$$label'"; exit 1; }; \
+	done
+	echo "units-freeze-bad: the engine bench fails with first_pending held at 0"
 
 # No control output unknown after reset, four-state (Icarus)
 xprop:

@@ -305,3 +305,78 @@
      $display("RESULT regs slow_clocks=%0d accesses=%0d cfg_loads=%0d status_loaded=%0d status_loading=%0d snapshot_period_ns rx=%0.1f sol=%0.1f",
               slow_clocks, accesses, cfg_loads, loaded_seen, loading_seen, rx_snap_period, sol_snap_period);
      if (errors == 0) begin
+--- a/tests/engine/tb_engine.sv
++++ b/tests/engine/tb_engine.sv
+@@ -102,7 +102,7 @@
+   logic                  solver_singular;
+   logic                  snap_req;
+   logic                  snap_ack;
+-  logic [32:0]           snap_data;
++  logic [33:0]           snap_data;
+ 
+   vnle_regressor #(
+     .GROUPS (GROUPS)
+@@ -460,6 +460,20 @@
+     snap_ack_reg  <= snap_ack_meta;
+   end
+ 
++  // Only the first snapshot after a clk_sol reset is flagged
++  int   resets_seen     = 0;
++  int   first_snapshots = 0;
++  logic reset_before    = 1'b0;
++  logic first_expected  = 1'b0;
++
++  always @(posedge clk_sol) begin
++    if (!rst_n) begin
++      if (!reset_before) resets_seen++;
++      first_expected = 1'b1;
++    end
++    reset_before = !rst_n;
++  end
++
+   task automatic snapshot(input logic solving_expected);
+     @(posedge clk_reg);
+     snap_req <= 1'b1;
+@@ -467,6 +481,10 @@
+     if (snap_data[15:0] !== 16'(trained_tb))      fail("snapshot trained count");
+     if (snap_data[31:16] !== 16'(singular_tb))    fail("snapshot singular count");
+     if (snap_data[32] !== solving_expected)       fail("snapshot solving flag");
++    if (snap_data[33] !== first_expected)         fail($sformatf("snapshot first flag %b, expected %b",
++                                                                 snap_data[33], first_expected));
++    if (snap_data[33] === 1'b1)                   first_snapshots++;
++    first_expected = 1'b0;
+     @(posedge clk_reg);
+     snap_req <= 1'b0;
+     wait (!snap_ack_reg);
+@@ -507,6 +525,8 @@
+         rst_n <= 1'b0;
+         repeat (16) @(posedge clk_sol);
+         rst_n <= 1'b1;
++        snapshot(1'b0);
++        snapshot(1'b0);
+         aborted++;
+       end
+       begin
+@@ -518,6 +538,9 @@
+         rst_n <= 1'b0;
+         repeat (16) @(posedge clk_sol);
+         rst_n <= 1'b1;
++        repeat (30) @(posedge clk_sol);
++        snapshot(1'b0);
++        snapshot(1'b0);
+         aborted++;
+       end
+       begin
+@@ -538,8 +561,10 @@
+     repeat (20) @(posedge clk_sol);
+ 
+     if (dones != BURSTS - 2) fail("done count differs from the trained bursts");
+-    $display("LANES %0d passes %0d bursts checked %0d solves done %0d",
+-             LANES, PASSES, checked, dones);
++    if (first_snapshots != resets_seen) fail($sformatf("%0d snapshots flagged first after %0d clk_sol resets",
++                                                       first_snapshots, resets_seen));
++    $display("LANES %0d passes %0d bursts checked %0d solves done %0d resets %0d first snapshots %0d",
++             LANES, PASSES, checked, dones, resets_seen, first_snapshots);
+     $display("FIGURE start_cycles %0d", start_figure);
+     if (errors == 0) $display("PASS tb_engine LANES=%0d", LANES);
+     else $display("FAIL tb_engine LANES=%0d errors=%0d", LANES, errors);
