@@ -6,18 +6,21 @@
 vnle_trainer: Release Notes
 ==================================
 
-1. Release 1.3 (in preparation)
-===============================
+1. Release 1.3
+==============
 
 Release 1.3 adds ``CONFIG[16]``, ``FREEZE``, with which line-card software
 holds one port's taps while its bursts go on. A burst strobe that finds the
 valid working copy frozen is ignored, and software that never sets the bit
-sees release 1.2. The bit is added as a functional ECO on release 1.2's
-routed database, which keeps every port, pin, cell placement and the clock
-tree but for three new clock sinks (specification, section 15). The
-release's layout is not yet built in one uninterrupted ``make signoff`` at
-one commit from a fresh clone. Its ECO passes sign-off on run 12's build (run
-13b), and that is the state given below.
+sees release 1.2. It also sets ``ERRORS.DROPPED`` and ``ERRORS.SINGULAR`` on
+the drop or the singular solve that wraps its count from 65,535 to 0, which
+release 1.2 missed. Both are made as one functional ECO on release 1.2's
+routed database, which keeps every port, pin and clock tree but for five new
+clock sinks, and the placement of every cell but eleven removed ones
+(specification, section 15). Release 1.3 is the layout of run 15, built by
+``make signoff`` in a fresh clone with an empty build folder. ``signoff run``
+gives SIGNOFF PASS for release 1.2's configuration and for the ECO's, and the
+project's scripts pass on both databases.
 
 1.1 Changes Since Release 1.2
 -----------------------------
@@ -34,8 +37,9 @@ Release 1.3 bench (``eco/bench.patch``): the    sign-off ``bench``, 12 runs
 register run reads 0x0001_3F03 after an
 all-ones CONFIG write
 ECO script on release 1.2's final database      sign-off ``frozen`` and
-(``flow/freeze_edit.tcl``, ``make freeze``)     ``goals``: 15 cells added,
-                                                41 nets rerouted
+(``flow/freeze_edit.tcl``, ``make freeze``)     ``goals``: 23 cells added,
+                                                11 removed, 108 nets
+                                                rerouted
 Chain report of the ECO, flush and four-state   ``make scan-flush-freeze``,
 check of release 1.3                            ``make xprop-freeze``
 Hand-off views of the ECO's database            ``make handoff``
@@ -50,10 +54,12 @@ reset (``eco/rtl.patch``)                       (``make units-freeze``)
 1.2 Known Limitations
 ---------------------
 
-- The release run has not been made, so release 1.2 stays the release.
 - Sign-off's drawn mutants hit none of the freeze logic. Nine hand-made
   mutants of it were each caught by the ``freeze`` run, in scratch builds
   that are not part of the project.
+- No port input makes a singular solve, so the bench cannot catch a fault in
+  ``first_pending``. The engine unit bench on the patched sources checks it
+  (``make units-freeze``).
 - The limitations of release 1.2 below still hold.
 
 2. Release 1.2

@@ -56,4 +56,12 @@ Run    Commit   Stage           WNS       TNS         Hold       Overflow  DRC  
 13c    2775f39  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    make signoff from the freeze
                                                                                                stage on a copy of run 12:
                                                                                                ECO as 13b, both configs pass
+14     973f162  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    release 1.2 from an empty
+                                                                                               folder (dc3248b), then the
+                                                                                               ECO with the counter-wrap
+                                                                                               mend; frozen names stale
+15     a4b3862  sign-off        +4.2      0           +7.7       0         0    9,958 (54%)    SIGNOFF PASS for both
+                                                                                               configs from a fresh clone
+                                                                                               and an empty folder;
+                                                                                               release 1.3
 =====  =======  ==============  ========  ==========  =========  ========  ===  =============  ============================

@@ -18,16 +18,16 @@ vnle_trainer,wire_length_um,491658
 vnle_trainer_freeze,bench_burst_spacing,2263
 vnle_trainer_freeze,bench_release_to_burst,1776
 vnle_trainer_freeze,bench_training_cycles,2624
-vnle_trainer_freeze,cell_area_um2,9958.21
+vnle_trainer_freeze,cell_area_um2,9958.36
 vnle_trainer_freeze,core_area_um2,21038.9
 vnle_trainer_freeze,die_area_um2,21683.1
-vnle_trainer_freeze,excepted_endpoints,3190
+vnle_trainer_freeze,excepted_endpoints,3192
 vnle_trainer_freeze,exceptions,38
 vnle_trainer_freeze,hold_slack_ns,0.007665
 vnle_trainer_freeze,max_delays_ns,2.397
 vnle_trainer_freeze,period_ns,1.111
-vnle_trainer_freeze,power_mw,41.5803
+vnle_trainer_freeze,power_mw,41.5828
 vnle_trainer_freeze,setup_slack_ns,0.004174
-vnle_trainer_freeze,synth_cells,83294
-vnle_trainer_freeze,timed_endpoints,42233
-vnle_trainer_freeze,wire_length_um,491771
+vnle_trainer_freeze,synth_cells,82973
+vnle_trainer_freeze,timed_endpoints,42241
+vnle_trainer_freeze,wire_length_um,491803
