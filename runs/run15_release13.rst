@@ -96,8 +96,11 @@ Release 1.2's flow to GDS                       2 h 0 min, beside run 14's ECO
 ``signoff run`` on ``vnle_trainer_freeze``      SIGNOFF PASS, 29 checks
 ``measure``, ``scan-flush-freeze``,             pass
 ``xprop-freeze``, ``units-freeze``
-``make signoff``                                exit 0
-``make handoff``                                30 of 30 steps
+``make signoff``                                exit 0, 3 h 26 min in all
+``make handoff``, ``hold-table``                30 of 30 steps; pass (4,316, none
+                                                from the ECO)
+damaged cases of the hand-off and clock         each fails as it must
+scripts
 ==============================================  ===================================
 
 The frozen figures of release 1.3 against the goals:

@@ -281,7 +281,10 @@ def signoff(args):
     with open(args.database, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
-    recorded = [value for name, value in report.get("inputs", {}).items() if name.endswith("6_final.odb")]
+    # An ECO's report also lists its start database, so the entry is taken
+    # by the database's own path.
+    target = os.path.realpath(args.database)
+    recorded = [value for name, value in report.get("inputs", {}).items() if os.path.realpath(name) == target]
     if recorded != [digest.hexdigest()]:
         fail(f"{args.report} was not made on {args.database}")
 

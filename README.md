@@ -19,8 +19,10 @@ flip-flops in its frozen table and crossing list, and the reasons of its goals) 
 stage; `make` read it at the sign-off step. `signoff run` gives **SIGNOFF PASS** for both
 configurations, `vnle_trainer` (release 1.2's database, 28 checks) and `vnle_trainer_freeze` (release
 1.3, 29 checks), with nothing pending, and every project script in the list of each passes, so `make
-signoff` exited 0. `make handoff` wrote release 1.3's views from run 15 and all 30 steps and
-read-backs passed. Run 15 built release 1.2's database again from an empty folder: its sign-off
+signoff` exited 0 after 3 h 26 min. `make handoff` wrote release 1.3's views from run 15 and all 30
+steps and read-backs passed, `make hold-table` passed, and the damaged cases of `handoff-bad`,
+`pin-order-bad`, `offset-table-bad`, `hold-buffers-bad`, `clock-gates-bad` and `clock-report-bad`
+failed as they must. The documents' generated tables are run 15's (`make handoff-docs`). Run 15 built release 1.2's database again from an empty folder: its sign-off
 figures equal the committed record of run 12 in every digit, and its stage databases equal those of
 run 14, built at commit dc3248b.
 
@@ -128,10 +130,6 @@ Open and weak:
   every buffer, and passes on run 12 (3,930 + 349 + 0 + 37 + 0 = 4,316) and on run 13b. The flow
   logs give 4,177 and are printed as a note, since the RSZ-0032 line counts only a repair's last
   pass and the global-route repair restarted its count once (design review R5-3).
-- `make ci` runs in two lanes and took 1,162 s from an empty build folder at commit 5c5d15f with the
-  ECO configuration's lock, design and bench groups and the patched RTL's four-state check added,
-  and 970 s at commit 2d6592a on an otherwise idle machine, against an aim of 20 minutes; 1,225 s
-  and 1,218 s on earlier commits while the machine carried more load. The flow lane (synthesis, global placement, the early run) is the critical path.
 - Release 1.3: the freeze runs are one sign-off bench run, `freeze`, of six parts, because sign-off
   allows at most 12 bench runs (R5-2). Sign-off's drawn mutants hit none of the freeze logic; nine
   hand-made mutants of it were each caught by the `freeze` run in scratch builds that are not part
@@ -183,11 +181,11 @@ RTL and of the patched RTL, the unit benches of release 1.3 and their damaged co
 lock, design and bench groups of the freeze configuration on the patched sources. Each lane goes on
 past a failure, and `make ci` fails if either does.
 
-From an empty build folder and with an empty HOME, `.ci/run` took 1,162 s (19.4 minutes) at commit
-5c5d15f, every goal passing, and 970 s (16.2 minutes) at commit 2d6592a with the machine otherwise
-idle. The flow lane is the critical path: synthesis 190 s, floorplan 138 s,
-global placement and stitching 613 s, the legalized copy 33 s, then the checks 186 s. The other lane
-ends at about 640 s.
+From an empty build folder and with an empty HOME, `.ci/run` took 923 s (15.4 minutes) at commit
+f2fde54, every goal passing, beside run 15's hand-off at 4 threads; earlier, 1,162 s at commit
+5c5d15f and 970 s at commit 2d6592a on a slower machine. At 2d6592a the flow lane was the critical
+path: synthesis 190 s, floorplan 138 s, global placement and stitching 613 s, the legalized copy
+33 s, then the checks 186 s, while the other lane ended at about 640 s.
 
 The make targets are these.
 
