@@ -156,6 +156,10 @@ mutant (``make units-freeze-bad``).
 ``runs/run15/layout.png`` is release 1.3's layout, and ``runs/run15/eco.png``
 the window around the 23 new cells (red) with the wires of the nets that
 reach them, drawn with ``scripts/eco_objects.tcl`` and ``scripts/eco_png.py``.
+``runs/run15/signoff.txt`` holds the sign-off lines of both configurations,
+``runs/run15/measure.txt`` the clock reports at SS and FF and the hold summary
+of release 1.3's database, and ``runs/run15/scan_chains.txt`` its chain
+report.
 
 6. Not Done Here
 ================
